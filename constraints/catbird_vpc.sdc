@@ -97,17 +97,19 @@ set_input_delay {*}$apb_clock -max $scan_delay [get_ports {scan_in[17]}]
 set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[17]}]
 set_output_delay {*}$apb_clock -max $scan_delay [get_ports {scan_out[17]}]
 set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[17]}]
+# scan_en and scan_mode are timed against clk alone. In shift mode both
+# clocks run at 10 ns from one tester edge, so the pclk registers of chain 17
+# take the same delay as a path from clk. A second delay on pclk paired the
+# pin with the clk registers 650 ps later in the tree and asked for 522 ps of
+# hold that the tester does not need (runs/catbird_vpc_route.rst).
 set_input_delay {*}$sample_clock -max $scan_delay $test_inputs
 set_input_delay {*}$sample_clock -min 0 $test_inputs
-set_input_delay {*}$apb_clock -max $scan_delay $test_inputs -add_delay
-set_input_delay {*}$apb_clock -min 0 $test_inputs -add_delay
 
 if {!$signoff} {
-  # scan_en and scan_mode carry a delay on each clock, and each register is
-  # timed against the delay on its own clock. At 903.5 ps and 10 ns the two
-  # clocks have no common edge that would make the other pairing meaningful.
+  # At 903.5 ps and 10 ns the flow's two clocks have no common edge, so the
+  # test inputs' clk delay means nothing at the pclk registers. Sign-off times
+  # that pairing in shift mode, where both clocks run at 10 ns.
   set_false_path -from [get_clocks clk] -through $test_inputs -to [get_clocks pclk]
-  set_false_path -from [get_clocks pclk] -through $test_inputs -to [get_clocks clk]
 
   # scan_en changes only in test mode, where clk runs at 10 ns, which is 11
   # periods of the functional clock. Sign-off times it in shift mode.

@@ -22,3 +22,6 @@ foreach inst [concat [masters_of vpc_tile] [masters_of fakeram7_128x64]] {
   set y [expr {double([$box yMin]) / $::floorplan(micron)}]
   utl::info FLW 946 [format "%s %s at %.3f %.3f" [$inst getName] [$inst getOrient] $x $y]
 }
+
+# repeater registers of the set broadcast and the wrap
+source [file join [file dirname [info script]] regions.tcl]

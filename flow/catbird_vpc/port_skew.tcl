@@ -1,0 +1,308 @@
+# Port-register balance after the tree
+#
+# The stock tree puts the sixteen clock gates of F0 and O and the eight tiles
+# on one macro tree and balances them coarsely. On the first routed top the
+# 48 registers behind each gate sat within 3 ps of one another, but the gates'
+# groups spread from 61 ps before to 56 ps after the mean arrival of the
+# top's registers at the slow corner, and the tiles' registers sat 40 to
+# 85 ps ahead of it (runs/catbird_vpc_cts.rst). Sign-off holds every port
+# register within 45.2 ps of the mean, and the specification aims at 30 ps
+# between F0, O and the tiles' registers.
+#
+# Each round measures, at both corners, each group's mean arrival against
+# the mean of all the top's clk registers (as the constraints' at_mean_arrival
+# counts it). An early group gets one delay buffer ahead of its gate, its
+# free register or its tile's clock pin. A late gate is moved one level up
+# the tree, onto the input net of the buffer that drives it. A tile counts
+# at its clock pin plus the middle of its Liberty's insertion delay.
+
+namespace eval ::port_skew {
+  variable pad_master BUFx2_ASAP7_75t_R
+  variable rounds 10
+  variable count 0
+  variable groups {}
+  variable insertion {}
+}
+
+proc ::port_skew::plain {name} {
+  string map {\\ {}} $name
+}
+
+# the clock gate, if any, between a register's clock pin and the root
+proc ::port_skew::root_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [$net getName] ne "clk"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return $cell
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# the middle of the tile's insertion delay in each corner's Liberty
+proc ::port_skew::read_insertion {} {
+  variable insertion
+  foreach corner {slow fast} {
+    set path [file join $::env(TILE_VIEWS_DIR) vpc_tile_$corner.lib]
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set values {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+      # the first values after the timing type are its rise table
+      if {![regexp "timing_type : $kind;\[^0-9\]*values\\(\"(\[0-9.\]+)\"" $text -> value]} {
+        utl::error FLW 980 "$path has no $kind rise value"
+      }
+      lappend values $value
+    }
+    # the views are written in ps
+    dict set insertion $corner [expr {([lindex $values 0] + [lindex $values 1]) / 2.0 * 1e-12}]
+  }
+}
+
+# groups: {name kind object registers}, kind gate, flop or tile
+proc ::port_skew::collect {} {
+  variable groups
+  set block [ord::get_db_block]
+  set gates {}
+  set total 0
+  foreach inst [$block getInsts] {
+    set name [plain [$inst getName]]
+    if {![regexp {^u_(feeder/(g_slice\[\d+\]\.slice|feed_valid)|output/(g_slice\[\d+\]\.slice|out_valid))} $name]} {
+      continue
+    }
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    incr total
+    set gate [root_gate $inst]
+    if {$gate eq ""} {
+      lappend groups [list $name flop $inst [list "$name/CLK"]]
+    } else {
+      dict lappend gates $gate "$name/CLK"
+    }
+  }
+  dict for {gate pins} $gates {
+    lappend groups [list [plain [$gate getName]] gate $gate $pins]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "vpc_tile"} {
+      lappend groups [list [plain [$inst getName]] tile $inst {}]
+    }
+  }
+  utl::info FLW 981 "port balance: $total port registers, [dict size $gates] gates, [llength $groups] groups"
+  if {$total != 770} {
+    utl::error FLW 982 "port balance: $total port registers, not the 770 of F0 and O"
+  }
+}
+
+# {corner {group error}} against the mean of all clk registers
+proc ::port_skew::measure {} {
+  variable groups
+  variable insertion
+  estimate_parasitics -placement
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set by_name {}
+  set sums {}
+  dict for {pin corners} $latencies {
+    set name [plain [sta::get_full_name $pin]]
+    dict for {corner time} $corners {
+      dict set by_name $name $corner $time
+      dict lappend sums $corner $time
+    }
+  }
+  set errors {}
+  foreach corner {slow fast} {
+    set times [dict get $sums $corner]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    foreach group $groups {
+      lassign $group name kind object pins
+      if {$kind eq "tile"} {
+        set pin [lindex [get_pins "[$object getName]/clk"] 0]
+        if {$pin eq ""} {
+          utl::error FLW 987 "port balance: no clock pin on [$object getName]"
+        }
+        set vertex [lindex [$pin vertices] 0]
+        set at [::clock_arrival::at_vertex $vertex rise 1]
+        set time [expr {[dict get $at clk $corner] + [dict get $insertion $corner]}]
+      } else {
+        set values {}
+        foreach pin $pins {
+          lappend values [dict get $by_name $pin $corner]
+        }
+        set time [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      }
+      dict set errors $corner $name [expr {$time - $mean}]
+    }
+    dict set errors $corner mean $mean
+  }
+  return $errors
+}
+
+# a buffer of pad_master between the pin and its net
+proc ::port_skew::pad {iterm {y_offset 0}} {
+  variable pad_master
+  variable count
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $pad_master]
+  set name "skewpad_[incr count]"
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [$iterm getNet]
+  set padded [odb::dbNet_create $block "${name}_clk"]
+  $padded setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $padded
+  $iterm connect $padded
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 + $y_offset}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $name
+}
+
+# the gate onto the input net of the buffer that drives its clock
+proc ::port_skew::lift {gate} {
+  set iterm [$gate findITerm CLK]
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set buffer [$driver getInst]
+  set input [$buffer findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return 0
+  }
+  set parent [$input getNet]
+  if {[$parent getName] eq "clk"} {
+    return 0
+  }
+  $iterm disconnect
+  $iterm connect $parent
+  # a buffer left without loads goes
+  set loads 0
+  foreach other [$net getITerms] {
+    if {![$other isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  return 1
+}
+
+proc ::port_skew::report {round errors} {
+  variable groups
+  set worst_slow 0
+  set worst_fast 0
+  foreach group $groups {
+    set name [lindex $group 0]
+    set slow [dict get $errors slow $name]
+    set fast [dict get $errors fast $name]
+    set worst_slow [expr {max($worst_slow, abs($slow))}]
+    set worst_fast [expr {max($worst_fast, abs($fast))}]
+    utl::info FLW 983 [format "port balance round %d: %-36s slow %+6.1f ps, fast %+6.1f ps" \
+      $round $name [expr {$slow * 1e12}] [expr {$fast * 1e12}]]
+  }
+  utl::info FLW 984 [format "port balance round %d: means %.1f and %.1f ps, worst %.1f ps slow, %.1f ps fast" \
+    $round [expr {[dict get $errors slow mean] * 1e12}] [expr {[dict get $errors fast mean] * 1e12}] \
+    [expr {$worst_slow * 1e12}] [expr {$worst_fast * 1e12}]]
+}
+
+proc ::port_skew::score {slow fast} {
+  expr {max(abs($slow), abs($fast))}
+}
+
+# Each group takes the move whose predicted error, the larger of the two
+# corners', is lowest, and only if it gains at least gain_limit. A move's
+# effect is first guessed and then taken from what the group's last move of
+# that kind did.
+proc ::port_skew::balance {} {
+  variable groups
+  variable rounds
+  read_insertion
+  collect
+  set gain_limit 3e-12
+  set effects {}
+  set last {}
+  foreach group $groups {
+    set name [lindex $group 0]
+    dict set effects $name pad {20e-12 11e-12}
+    dict set effects $name lift {-25e-12 -13e-12}
+  }
+  set changed 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set errors [measure]
+    report $round $errors
+    set changed 0
+    foreach group $groups {
+      lassign $group name kind object pins
+      set slow [dict get $errors slow $name]
+      set fast [dict get $errors fast $name]
+      # learn from the last move
+      if {[dict exists $last $name]} {
+        lassign [dict get $last $name] move before_slow before_fast
+        dict set effects $name $move [list [expr {$slow - $before_slow}] [expr {$fast - $before_fast}]]
+        dict unset last $name
+      }
+      set best none
+      set best_score [expr {[score $slow $fast] - $gain_limit}]
+      set moves pad
+      if {$kind eq "gate"} {
+        lappend moves lift
+      }
+      foreach move $moves {
+        lassign [dict get $effects $name $move] step_slow step_fast
+        set predicted [score [expr {$slow + $step_slow}] [expr {$fast + $step_fast}]]
+        if {$predicted < $best_score} {
+          set best $move
+          set best_score $predicted
+        }
+      }
+      switch $best {
+        pad {
+          if {$kind eq "tile"} {
+            # beside the tile's clock pin, outside the tile
+            set added [pad [$object findITerm clk] 1500]
+          } else {
+            set added [pad [$object findITerm CLK]]
+          }
+          utl::info FLW 985 "port balance round $round: $added ahead of $name"
+        }
+        lift {
+          if {![lift $object]} {
+            continue
+          }
+          utl::info FLW 986 "port balance round $round: $name lifted one level"
+        }
+        none {
+          continue
+        }
+      }
+      dict set last $name [list $best $slow $fast]
+      set changed 1
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  if {$changed} {
+    report $round [measure]
+  }
+}
+
+::port_skew::balance

@@ -64,7 +64,10 @@ export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 1.08
+# The core grid's M5 straps stop 1.08 um from the tiles and miss the VSS rail
+# of the first row beyond that halo (24.4% VSS drop in runs/catbird_vpc_route.rst),
+# so one more row is left out above and below the tile row.
+export MACRO_ROWS_HALO_Y = 1.35
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
 
@@ -84,6 +87,14 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/supplies.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/supplies.tcl
 export TNS_END_PERCENT = 100
+# Buffer removal took the repeaters off the set broadcast, which then crossed
+# half the row from one inverter (runs/catbird_vpc_route.rst).
+export SKIP_BUFFER_REMOVAL = 1
+# The routed nets of the bands came out up to 26% slower in slew than
+# placement estimated them (404 ps against the 320 ps limit on the set
+# broadcast and the feeder's long nets, runs/catbird_vpc_regions.rst), so
+# repair aims 30% under the limit.
+export SLEW_MARGIN = 30
 
 # clock tree
 # The tiles' Liberty carries their insertion delay, against which the tree

@@ -70,6 +70,14 @@ set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/constraints/catbird_vpc.sdc
 estimate_parasitics -placement
 
+# leaf drivers near their registers, then port registers and tiles towards
+# the mean arrival, then the budgets again
+source $::env(TOP_FLOW_DIR)/clock_leaves.tcl
+estimate_parasitics -placement
+source $::env(TOP_FLOW_DIR)/port_skew.tcl
+source $::env(PROJECT_DIR)/constraints/catbird_vpc.sdc
+estimate_parasitics -placement
+
 # Every hop of the scan chains needs hold buffers, more than the default
 # allowance of a fifth of the instances.
 repair_timing_helper -max_buffer_percent 60

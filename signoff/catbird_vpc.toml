@@ -3,12 +3,14 @@ design = "design.json"
 
 [vars]
 stage = "6_final"
+variant = "eco"
 tile_stage = "6_final"
 
+# The layout is the repair round's (variant eco) on the routed base run.
 [files]
 synth = "build/catbird_vpc/results/asap7/catbird_vpc/base/1_2_yosys.v"
-odb = "build/catbird_vpc/results/asap7/catbird_vpc/base/$stage.odb"
-gds = "build/catbird_vpc/results/asap7/catbird_vpc/base/6_final.gds"
+odb = "build/catbird_vpc/results/asap7/catbird_vpc/$variant/$stage.odb"
+gds = "build/catbird_vpc/results/asap7/catbird_vpc/$variant/6_final.gds"
 
 # macros
 [[macro]]

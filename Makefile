@@ -30,5 +30,5 @@ signoff: signoff-tile signoff-top checks
 signoff-tile: tile-final tile-views
 	signoff run signoff/vpc_tile.toml -j $(SIGNOFF_CORES)
 
-signoff-top: signoff-tile top-eco-final handoff
+signoff-top: signoff-tile handoff
 	signoff run signoff/catbird_vpc.toml -j $(SIGNOFF_CORES)

@@ -151,58 +151,74 @@ TOP_BUMPS_FILE = $(TOP_WORK)/power_sources.toml
 top-bumps: top-floorplan
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/bumps.tcl RUN_LOG_NAME_STEM=2_5_bumps TOP_BUMPS_FILE=$(TOP_BUMPS_FILE)
 
-# repair round on the routed database
-# The routed base run is repaired once more with its own extracted
-# parasitics (flow/eco/catbird_vpc.tcl) in a variant of its own, whose final
-# stage writes the database, parasitics and GDS that sign-off reads.
-TOP_ECO_VARIANT = eco
-TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/catbird_vpc/$(TOP_ECO_VARIANT)
-TOP_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_ECO_VARIANT) \
+# repair rounds on the routed database
+# Each round repairs a routed variant with its own extracted parasitics
+# (flow/eco/catbird_vpc.tcl) in a variant of its own, whose final stage
+# writes the database, parasitics and GDS. Round eco repairs the base run;
+# round eco2 repairs eco with a setup margin of 15 ps, because eco's
+# in_valid path came out 11.9 ps short at sign-off after its routing
+# (runs/catbird_vpc_eco.rst). Sign-off, the checks and the hand-off read the
+# last round.
+TOP_ECO_SCRIPT = $(PROJECT_DIR)/flow/eco/catbird_vpc.tcl
+TOP_ECO2_SCRIPT = $(PROJECT_DIR)/flow/eco/catbird_vpc_round2.tcl
+TOP_FINAL_VARIANT = eco2
+TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/catbird_vpc/$(TOP_FINAL_VARIANT)
+
+# $(1) the round's variant, $(2) the variant it repairs, $(3) the target that
+# builds that, $(4) the round's script
+define eco_round
+TOP_$(1)_RESULTS = $(TOP_WORK)/results/asap7/catbird_vpc/$(1)
+TOP_$(1)_FROM = $(TOP_WORK)/results/asap7/catbird_vpc/$(2)
+TOP_$(1)_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(1) \
   NUM_CORES=$(TOP_NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   TILE_VIEWS_DIR=$(TOP_VIEWS) TILE_PORTS=$(TOP_TILE_PORTS) $(TOP_ORFS_ARGS)
-TOP_ECO_SCRIPT = $(PROJECT_DIR)/flow/eco/catbird_vpc.tcl
 
-.PHONY: top-eco top-do-eco top-eco-final top-eco-report
-top-eco: top-final
-	$(STAMP) --stage route --stamp $(TOP_WORK)/stamps/$(TOP_ECO_VARIANT)/eco --config $(TOP_CONFIG) \
-	  --input $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_final.spef $(TOP_ECO_SCRIPT) \
+.PHONY: top-$(1) top-do-$(1) top-$(1)-final top-$(1)-report
+top-$(1): $(3)
+	$(STAMP) --stage route --stamp $(TOP_WORK)/stamps/$(1)/eco --config $(TOP_CONFIG) \
+	  --input $$(TOP_$(1)_FROM)/5_route.odb $$(TOP_$(1)_FROM)/5_route.sdc $$(TOP_$(1)_FROM)/6_final.spef \
+	  $(sort $(TOP_ECO_SCRIPT) $(4)) \
 	  --set $(TOP_SETTINGS) --tool $(TOOL_VERSIONS) \
-	  --output $(TOP_ECO_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_route.sdc \
-	  -- $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile top-do-eco
+	  --output $$(TOP_$(1)_RESULTS)/5_route.odb $$(TOP_$(1)_RESULTS)/5_route.sdc \
+	  -- $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile top-do-$(1)
 
-top-do-eco:
-	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_route_base.odb
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route_base.sdc
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco ECO_SPEF=$(TOP_RESULTS)/6_final.spef
+top-do-$(1):
+	mkdir -p $$(TOP_$(1)_RESULTS)
+	cp $$(TOP_$(1)_FROM)/5_route.odb $$(TOP_$(1)_RESULTS)/5_route_base.odb
+	cp $$(TOP_$(1)_FROM)/5_route.sdc $$(TOP_$(1)_RESULTS)/5_route_base.sdc
+	$$(TOP_$(1)_ORFS) run RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=5_4_eco ECO_SPEF=$$(TOP_$(1)_FROM)/6_final.spef
 
-top-eco-final: top-eco
-	$(STAMP) --stage final --stamp $(TOP_WORK)/stamps/$(TOP_ECO_VARIANT)/final --config $(TOP_CONFIG) \
-	  --input $(TOP_ECO_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_route.sdc $(TILE_RESULTS)/6_final.gds \
+top-$(1)-final: top-$(1)
+	$(STAMP) --stage final --stamp $(TOP_WORK)/stamps/$(1)/final --config $(TOP_CONFIG) \
+	  --input $$(TOP_$(1)_RESULTS)/5_route.odb $$(TOP_$(1)_RESULTS)/5_route.sdc $(TILE_RESULTS)/6_final.gds \
 	  --set $(TOP_SETTINGS) --tool $(TOOL_VERSIONS) \
-	  --output $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.sdc \
-	  $(TOP_ECO_RESULTS)/6_final.spef \
-	  -- $(TOP_ECO_ORFS) do-finish do-gds
-	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile top-eco-report
+	  --output $$(TOP_$(1)_RESULTS)/6_final.odb $$(TOP_$(1)_RESULTS)/6_final.gds $$(TOP_$(1)_RESULTS)/6_final.sdc \
+	  $$(TOP_$(1)_RESULTS)/6_final.spef \
+	  -- $$(TOP_$(1)_ORFS) do-finish do-gds
+	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile top-$(1)-report
 
-top-eco-report:
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/final_report.tcl RUN_LOG_NAME_STEM=6_2_final_summary
-	klayout -b -r $(PROJECT_DIR)/flow/scripts/gds_image.py -rd gds=$(TOP_ECO_RESULTS)/6_final.gds \
-	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=$(TOP_WORK)/reports/asap7/catbird_vpc/$(TOP_ECO_VARIANT)/6_final.png \
+top-$(1)-report:
+	$$(TOP_$(1)_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/final_report.tcl RUN_LOG_NAME_STEM=6_2_final_summary
+	klayout -b -r $(PROJECT_DIR)/flow/scripts/gds_image.py -rd gds=$$(TOP_$(1)_RESULTS)/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=$(TOP_WORK)/reports/asap7/catbird_vpc/$(1)/6_final.png \
 	  -rd width=900 -rd "layers=30 40 50 60 70"
+endef
+
+$(eval $(call eco_round,eco,base,top-final,$(TOP_ECO_SCRIPT)))
+$(eval $(call eco_round,eco2,eco,top-eco-final,$(TOP_ECO2_SCRIPT)))
 
 # hand-off views
 # GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and
-# the func-mode constraints of the repaired top, in build/handoff.
+# the func-mode constraints of the last repair round, in build/handoff.
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_SCRIPT = $(PROJECT_DIR)/flow/handoff/catbird_vpc.tcl
 HANDOFF_ARGS = RUN_SCRIPT=$(HANDOFF_SCRIPT) HANDOFF_DIR=$(HANDOFF_DIR)
 
 .PHONY: handoff top-do-handoff
-handoff: top-eco-final
-	$(STAMP) --stage final --stamp $(TOP_WORK)/stamps/$(TOP_ECO_VARIANT)/handoff \
-	  --input $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_final.gds \
+handoff: top-$(TOP_FINAL_VARIANT)-final
+	$(STAMP) --stage final --stamp $(TOP_WORK)/stamps/$(TOP_FINAL_VARIANT)/handoff \
+	  --input $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.spef $(TOP_FINAL_RESULTS)/6_final.gds \
 	  $(TOP_SDC) $(HANDOFF_SCRIPT) --tool $(TOOL_VERSIONS) \
 	  --output $(HANDOFF_DIR)/catbird_vpc.gds $(HANDOFF_DIR)/catbird_vpc.lef $(HANDOFF_DIR)/catbird_vpc_slow.lib \
 	  $(HANDOFF_DIR)/catbird_vpc_fast.lib $(HANDOFF_DIR)/catbird_vpc.v $(HANDOFF_DIR)/catbird_vpc.spef \
@@ -211,7 +227,7 @@ handoff: top-eco-final
 
 top-do-handoff:
 	mkdir -p $(HANDOFF_DIR)
-	$(TOP_ECO_ORFS) run $(HANDOFF_ARGS) CORNERS=slow HANDOFF_CORNER=slow RUN_LOG_NAME_STEM=7_handoff_slow
-	$(TOP_ECO_ORFS) run $(HANDOFF_ARGS) CORNERS=fast HANDOFF_CORNER=fast RUN_LOG_NAME_STEM=7_handoff_fast
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF_DIR)/catbird_vpc.gds
-	cp $(TOP_ECO_RESULTS)/6_final.spef $(HANDOFF_DIR)/catbird_vpc.spef
+	$(TOP_$(TOP_FINAL_VARIANT)_ORFS) run $(HANDOFF_ARGS) CORNERS=slow HANDOFF_CORNER=slow RUN_LOG_NAME_STEM=7_handoff_slow
+	$(TOP_$(TOP_FINAL_VARIANT)_ORFS) run $(HANDOFF_ARGS) CORNERS=fast HANDOFF_CORNER=fast RUN_LOG_NAME_STEM=7_handoff_fast
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(HANDOFF_DIR)/catbird_vpc.gds
+	cp $(TOP_FINAL_RESULTS)/6_final.spef $(HANDOFF_DIR)/catbird_vpc.spef

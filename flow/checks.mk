@@ -6,11 +6,11 @@ check-scan-tile:
 	$(PROJECT_DIR)/tb/scan_shift/run.sh vpc_tile $(TILE_RESULTS)/6_final.v
 
 check-scan-top:
-	$(PROJECT_DIR)/tb/scan_shift/run.sh catbird_vpc $(TOP_ECO_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
+	$(PROJECT_DIR)/tb/scan_shift/run.sh catbird_vpc $(TOP_FINAL_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
 
 # design targets that signoff does not measure
 CHECK_TILE_DB ?= $(TILE_RESULTS)/6_final.odb
-CHECK_TOP_DB ?= $(TOP_ECO_RESULTS)/6_final.odb
+CHECK_TOP_DB ?= $(TOP_FINAL_RESULTS)/6_final.odb
 
 .PHONY: check-targets-tile check-targets-top
 check-targets-tile:
@@ -23,8 +23,8 @@ check-targets-top:
 # Each tile instance is timed from the tile's own netlist and extraction.
 # signoff's build/signoff/NAME/layout/final.v and parasitics can stand in for
 # the flow's files.
-FLAT_TOP_NETLIST ?= $(TOP_ECO_RESULTS)/6_final.v
-FLAT_TOP_SPEF ?= $(TOP_ECO_RESULTS)/6_final.spef
+FLAT_TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_FINAL_RESULTS)/6_final.spef
 FLAT_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
 FLAT_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
 

@@ -3,10 +3,10 @@ design = "design.json"
 
 [vars]
 stage = "6_final"
-variant = "eco"
+variant = "eco2"
 tile_stage = "6_final"
 
-# The layout is the repair round's (variant eco) on the routed base run.
+# The layout is the last repair round's (variant eco2) on the routed base run.
 [files]
 synth = "build/catbird_vpc/results/asap7/catbird_vpc/base/1_2_yosys.v"
 odb = "build/catbird_vpc/results/asap7/catbird_vpc/$variant/$stage.odb"

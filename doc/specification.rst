@@ -209,6 +209,17 @@ acknowledge, which the APB half synchronizes before it completes the transfer.
 Each half then returns its level to zero. The held request and response
 registers are never reset, so they keep their values through either reset.
 
+The tile's tree starts at its clock pin on the north edge. The top's tree
+feeds the tiles' clock pins, the SRAMs and the top's registers. The SRAMs are
+taken off the tree before it is built and each is then fed by a buffer of its
+own from the nearest ungated register leaf. After the tree, every clock gate
+of F0 and O, the free port registers (``feed_valid``, ``out_valid``) and each
+tile's clock pin (counted at the pin plus the middle of the tile's insertion
+delay) is moved towards the mean arrival of the top's registers at the slow
+and fast corners, by a delay buffer ahead of it or, for a late gate, by moving
+the gate one level up the tree. Port budgets count from that mean. The plan's
+designed trunk along the north band is not built.
+
 Resets
 ------
 
@@ -253,12 +264,12 @@ and the set in force.
 Modes
 -----
 
-================= ======= ======== ============================================
+================= ======= ========= ============================================
 Mode              scan_en scan_mode Clocks
-================= ======= ======== ============================================
-func              0       0        clk 903.5 ps, pclk 10 ns
-shift             0 or 1  1        clk and pclk 10 ns
-================= ======= ======== ============================================
+================= ======= ========= ============================================
+func              0       0         clk 903.5 ps, pclk 10 ns
+shift             0 or 1  1         clk and pclk 10 ns
+================= ======= ========= ============================================
 
 Every flip-flop is on a scan chain except the flip-flops of the asynchronous
 reset synchronizers, which have an asynchronous clear and no scan twin. Every
@@ -277,7 +288,7 @@ Floorplan
 ---------
 
 The tile is square and sized from its synthesized cell area with scan flops
-at 54% utilization: 3,232 um2 of cells give a core of 77.76 um and a die of
+at 54% utilization: 3,246 um2 of cells give a core of 77.76 um and a die of
 79.92 um. The window register file is placed as one region directly south of
 the feeder pins, with the product generators below it (lane 0 west to lane 5
 east), the kernel sums further south and the code registers along the south
@@ -305,6 +316,15 @@ die         767.664 x  width from the row, height a fifth of it (4.94:1)
 Both SRAMs are mirrored so that their pins face east, towards the set store.
 The top routes on M1 to M7; M8 and M9 carry power only.
 
+The repeater registers stand where the pipeline puts them, each group held
+to a placement region in the rows next to the tile row: the middle set
+register midway between the SRAMs' read pins and the second half register,
+each half register over the middle of its four tiles, and W in the south
+band below the channel between tiles 3 and 4, midway between tile 7's east
+edge and tile 0's west edge. The rows within 1.35 um of a tile are left
+empty, one row more than the tiles' halo, because the core grid's M5 straps
+stop at the halo and would not reach the VSS rail of the first row.
+
 Power
 -----
 
@@ -318,3 +338,14 @@ Bumps are modelled as one 16 um pad per rail every 40 um in x and y, VDD and
 VSS staggered by 20 um, each pad feeding the M9 straps of its rail beneath it
 at points 2 um apart. At a 50 um pitch the estimate exceeded the top's 1.6%
 share, so 40 um is the stated pitch. Each SRAM is counted at 1.5 mW.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e18f84d``. The tile's synthesized netlist, with
+every flop counted as its scan twin, has 24,520 cells and 3,246.0 um2 of cell
+area (the outline step of the tile's flow); at 54% utilization that gives a
+core of 77.76 um square and a die of 79.92 um square, 53.7% on the outline
+snapped to the placement grid. From the freeze, coverage runs in CI at both
+levels, and every later RTL change cites a report, a review finding or a
+failing test.

@@ -15,8 +15,8 @@ Change                         Cause in the first routed run
 ============================== ==============================================================
 placement regions for the set  Global placement put the whole set broadcast at the west end:
 broadcast and W                the middle register at x = 33 to 41 um and the second half
-(``flow/catbird_vpc/           register at x = 130 um, 280 to 590 um from the tiles it
-regions.tcl``)                 drives, and W in the channel between tiles 4 and 5, 445 um
+(``regions.tcl``)              register at x = 130 um, 280 to 590 um from the tiles it
+                               drives, and W in the channel between tiles 4 and 5, 445 um
                                from tile 0. Inclusive regions now hold the middle register
                                at x = 291 to 311 um, each half register over the middle of
                                its four tiles, and W at the middle of the south band.
@@ -26,8 +26,8 @@ regions.tcl``)                 drives, and W in the channel between tiles 4 and 
                                24.4% drop. One more row is left out.
 ``SKIP_BUFFER_REMOVAL`` 1      Repair at global route removed the broadcast's repeaters.
 port balance after the tree    The 48 registers behind each F0 and O gate sat within 3 ps of
-(``flow/catbird_vpc/           one another, but the gates' groups spread from -61 to +56 ps
-port_skew.tcl``)               about the mean at the slow corner, and the tiles' registers
+(``port_skew.tcl``)            one another, but the gates' groups spread from -61 to +56 ps
+                               about the mean at the slow corner, and the tiles' registers
                                sat 40 to 85 ps ahead of it.
 scan_en and scan_mode on clk   Their second input delay, on pclk, asked for 522 ps of hold at
 alone                          the clk registers in shift mode.

@@ -14,3 +14,8 @@ catbird_vpc_cts_hung,clock tree,-38.6,-86.4,-10.4,,,,,tiles and SRAMs hung on th
 catbird_vpc_grt_plain,global route,-244.5,,,0,,,,stock tree; wrap to tile 0 on the lower layers; stopped in repair
 catbird_vpc_grt,global route,-61.2,-61.2,,0,,,,resistance-aware layers; 472 more hold buffers; in_valid to the far F0 gate
 catbird_vpc_route,final,-168.2,-803.0,-29.0,0,0,1333.1,11013,slow setup and fast hold from 6_final.spef per corner; sign-off equal; wire 326685 um; VSS drop 24.4%
+catbird_vpc_place_regions,detailed placement,45.3,0.0,-33.6,0.192,,981.5,6834,slow setup; fast hold before the tree; placement regions for the broadcast and W; rows 1.35 um from the tiles; SLVT 18.1%; estimate
+catbird_vpc_cts_balance,clock tree,-34.9,-65.9,14.8,,,,,port balance worst 29.6 ps slow and 25.3 ps fast by estimate; 1984 hold buffers; flow constraints time scan inputs at 903.5 ps; estimate
+catbird_vpc_route_regions,final,19.0,0.0,-6.5,0,0,1313.6,10662,sign-off slack (setup SS; hold FF on in_samples to F0); VDD 0.91% VSS 1.18%; 147 slew misses up to 404 ps; port skew 51.9 ps on out_valid
+catbird_vpc_route_margin,final,18.4,0.0,-17.3,0,0,1402.5,11386,flow's final report; clock leaves mended on 15 nets (42 buffers); port balance worst 18.9 and 19.4 ps by estimate; SLEW_MARGIN 30; 3332 hold buffers
+catbird_vpc_eco_dontuse,final,-100.5,-252.9,-1.4,0,0,1451.1,11880,flow's final report after the repair round; repair took HB1xp67 delay cells as repeaters since the round set no dont_use list; dropped

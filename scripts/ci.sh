@@ -20,10 +20,10 @@ tile_results=build/vpc_tile/results/asap7/vpc_tile/base
 top_results=build/catbird_vpc/results/asap7/catbird_vpc/base
 rm -f "$log_dir"/*.result
 
-# function: bench and mutants at both levels
+# function: bench, coverage (from RTL freeze) and mutants at both levels
 (
-  step function_top signoff run signoff/catbird_vpc.toml --only lock,design,bench,mutants --out build/ci/function_top -j 3
-  step function_tile signoff run signoff/vpc_tile.toml --only lock,design,bench,mutants --out build/ci/function_tile -j 3
+  step function_top signoff run signoff/catbird_vpc.toml --only lock,design,bench,coverage,mutants --out build/ci/function_top -j 3
+  step function_tile signoff run signoff/vpc_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/function_tile -j 3
   step reset_x tb/reset_x/run.sh
 ) &
 

@@ -108,7 +108,7 @@ Script                         Checks                                       Stat
                                position, SLVT share; the top's tile row,    routed levels
                                channels, aspect ratio, macro orientations,
                                SRAM position and SLVT share
-``scripts/flat_timing.sh``     both levels' routed netlists and extraction  fails: slack and
+``scripts/flat_timing.sh``     both levels' routed netlists and extraction  fails: setup and
                                flat in sta, each mode at SS and FF: slack,  clock spread
                                worst paths across tile edges, clock
                                arrival spread at F0, O and the tiles' port
@@ -145,9 +145,9 @@ Figure                 Result                                           Database
 ====================== ================================================ ==================
 tile scan chains       2 chains of 1,054 flops, not inverting, all      vpc_tile
                        2,108 scan flops, 0 of 1,310 cycles wrong        ``6_final.v``
-top scan chains        18 chains, none inverting: 0 to 15 of 1,054      catbird_vpc and
-                       flops through the tiles, 16 of 1,360 and 17      vpc_tile ``6_final.v``
-                       of 88, all 18,312 scan flops, 0 of 1,616
+top scan chains        18 chains, none inverting: 0 to 15 of 1,054      catbird_vpc round
+                       flops through the tiles, 16 of 1,360 and 17      eco2 and vpc_tile
+                       of 88, all 18,312 scan flops, 0 of 1,616         ``6_final.v``
                        cycles wrong
 tile utilization       57.1% (3,450.4 um2), against 54% at the          vpc_tile
                        floorplan                                        ``6_final.odb``
@@ -158,32 +158,34 @@ window position        south edge at y 64.5 um, product generators      vpc_tile
                        box, 1,577 of 8,500 beside it
 tile SLVT              6,931 of 26,488 cells, 26.2%                     vpc_tile
                                                                         ``6_final.odb``
-tile row               tiles 0 to 7 west to east in one row, all R0     catbird_vpc
-                                                                        ``6_final.odb``
-channels               seven of 10.368 um                               catbird_vpc
-                                                                        ``6_final.odb``
-aspect ratio           767.66 x 155.52 um, 4.94:1                       catbird_vpc
-                                                                        ``6_final.odb``
-SRAMs                  both MY, pins facing east, x 3.5 to 20.2 um,     catbird_vpc
-                       west of the tiles at x 45.4 um                   ``6_final.odb``
-top SLVT               1,355 of 11,019 cells, 12.3%                     catbird_vpc
-                                                                        ``6_final.odb``
-flat setup, func       -392.5 ps at SS and -146.2 ps at FF, both on     both levels'
-                       the set broadcast from ``g_half[1]`` into tile 7 ``6_final.v`` and
+tile row               tiles 0 to 7 west to east in one row, all R0     catbird_vpc round
+                                                                        eco2 ``6_final.odb``
+channels               seven of 10.368 um                               same
+aspect ratio           767.66 x 155.52 um, 4.94:1                       same
+SRAMs                  both MY, pins facing east, x 3.5 to 20.2 um,     same
+                       west of the tiles at x 45.4 um
+top SLVT               1,301 of 12,061 cells, 10.8%                     same
+flat setup, func       -47.3 ps at SS (total -60.3 ps), +138.7 ps at    both levels'
+                       FF                                               ``6_final.v`` and
                                                                         ``6_final.spef``
-flat exchange, func    -157.1 ps at SS, wrap register W into tile 0     same
-flat hold              -16.1 ps at SS and -29.0 ps at FF in func,       same
-                       -27.6 ps and -29.0 ps in shift; -1.7 ps at FF
-                       on the reset tree into tile 5
-flat clock spread      128.3 ps at SS (614.1 to 742.3 ps) and 79.5 ps   same
-                       at FF over 3,258 port registers, against 30 ps
+flat exchange, func    -3.1 ps at SS, wrap register W into tile 0's     same
+                       exchange register
+flat hold              +27.4 ps at SS and +2.2 ps at FF in func         same
+flat clock spread      68.8 ps at SS (-36.2 to +32.6 ps about the       same
+                       mean) and 54.3 ps at FF over 3,258 port
+                       registers, against 30 ps
 ====================== ================================================ ==================
 
-Flat timing is worse than the top's own timing on the tiles' abstracts,
-because the abstracts' setup times assume a normal input slew. The set
-broadcast net ``kset_data[305]`` is one CKINVDCx8 driving tiles 4 to 7
-(159 fF) and reaches tile 7's pin with a 1,988 ps slew at SS. The top alone
-times that path at -223.4 ps, and flat timing adds the tile's input buffer,
-which takes 917.7 ps from the driver's output to its own. The wrap into tile 0
-has 404.8 ps on its last wire. F0 averages 697.5 ps at SS against 655.2 ps
-for the tiles' output registers.
+These figures are from ``make checks`` on the repair round eco2 (the scan
+shift simulation, ``check_targets.sh`` and ``flat_timing.sh``, whose reports
+are in ``build/flat_timing``). The first
+routed top had -392.5 ps of flat setup on the set broadcast and 128.3 ps of
+clock spread; the placement regions and the port balance removed most of
+both (``runs/catbird_vpc_regions.rst``, ``runs/catbird_vpc_eco.rst``). The
+flat script lists only paths across the tiles' edges, so the endpoint of its
+worst setup path is not in its report; the top's own worst endpoint at
+sign-off is ``in_valid`` to the enable of F0 gate 7 (-32.1 ps). The spread
+is set mostly inside the tiles: at SS their input registers arrive from
+636.4 to 697.1 ps and their output registers from 628.3 to 691.7 ps, against
+638.5 to 672.7 ps for F0 and 628.9 to 669.0 ps for O.
+

@@ -19,3 +19,5 @@ catbird_vpc_cts_balance,clock tree,-34.9,-65.9,14.8,,,,,port balance worst 29.6 
 catbird_vpc_route_regions,final,19.0,0.0,-6.5,0,0,1313.6,10662,sign-off slack (setup SS; hold FF on in_samples to F0); VDD 0.91% VSS 1.18%; 147 slew misses up to 404 ps; port skew 51.9 ps on out_valid
 catbird_vpc_route_margin,final,18.4,0.0,-17.3,0,0,1402.5,11386,flow's final report; clock leaves mended on 15 nets (42 buffers); port balance worst 18.9 and 19.4 ps by estimate; SLEW_MARGIN 30; 3332 hold buffers
 catbird_vpc_eco_dontuse,final,-100.5,-252.9,-1.4,0,0,1451.1,11880,flow's final report after the repair round; repair took HB1xp67 delay cells as repeaters since the round set no dont_use list; dropped
+catbird_vpc_eco,final,-11.9,-11.9,-1.7,0,0,1450.7,12028,sign-off (whole run): setup SS on in_valid to F0 gate 7; hold FF on a scan hop; port skew 29.0 ps; clock slew 31.6 ps TT; VDD 0.96% VSS 1.18%; 0 slew misses
+catbird_vpc_eco2,final,-32.1,-32.1,3.3,0,0,1453.4,12061,sign-off (whole run; SIGNOFF OPEN): setup SS on in_valid to F0 gate 7; port skew 27.5 ps; clock slew 32.2 ps TT; VDD 0.94% VSS 1.18%; 112.7 mW; 0 DRC

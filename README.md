@@ -7,21 +7,29 @@ codes, one block per cycle with no stalls. Eight identical hardened tiles of
 six lanes sit in one row under a top level that holds the feeder, a
 kernel-set store of two 128 x 64 SRAMs and an APB register block.
 
-![Routed top level: eight tiles in a row, SRAMs at the west end](runs/catbird_vpc_route.png)
+![Routed and repaired top level (round eco2): eight tiles in a row, SRAMs at the west end](runs/catbird_vpc_eco2.png)
 
 **Status: not signed off.** The tile (`vpc_tile`) passes its whole
-sign-off run (SIGNOFF PASS). The top (`catbird_vpc`) is implemented through
-routing and GDS, and its first whole sign-off run fails on setup and hold
-slack, clock skew and slew, slew limits and the VSS drop. Each miss is listed with its figure and cause in `signoff/pending`.
-Figures are from commit 86855a5 and the runs it names.
+sign-off run (SIGNOFF PASS, signoff 1.6d). The top (`catbird_vpc`) is
+routed, repaired on its routed database and passes every sign-off check but
+slack, where one endpoint misses setup by 32.1 ps at SS (`in_valid` to the enable of the easternmost F0 clock gate); the whole run ends SIGNOFF OPEN. Each miss stands with its figure and cause in
+`signoff/pending`.
+
+**RTL freeze.** The RTL is frozen at commit `e18f84d`. The tile's
+synthesized netlist, with every flop counted as its scan twin, has 24,520
+cells and 3,246.0 um2 of cell area; at 54% utilization that gives a 77.76 um
+square core and a 79.92 um square die (53.7% on the outline snapped to the
+grid). From the freeze, coverage runs in CI at both levels, and every later
+RTL change cites a report, a review finding or a failing test.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`.
-The tile's come from its whole sign-off run at commit e18f84d
-(`runs/vpc_tile_signoff_excerpt.txt`). The top's come from its routed
-database (`runs/catbird_vpc_route.rst`) and its first whole sign-off run. Figures that rest on the SRAM's typical-only
-view are estimates.
+The tile's come from its whole sign-off run (`runs/vpc_tile_signoff_excerpt.txt`,
+repeated with signoff 1.6d on the same database). The top's come from its
+whole sign-off run on the repair round named in the column
+(`runs/catbird_vpc_eco.rst`, `runs/signoff.csv`). Figures that rest on the
+SRAM's typical-only view are estimates.
 
 | Target (SS, 0.63 V, 100 C, 5% OCV) | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,21 +41,27 @@ view are estimates.
 | Tile clock skew, port-register skew, clock slew (TT) | 30 ps at ports, 60 ps slew | 45.9 ps, 28.7 ps, 37.8 ps | tile sign-off |
 | Tile power (workload, TT) | | 11.58 mW | tile sign-off |
 | Tile cells | about 26,000 | 24,520 synthesized, 26,488 placed | tile sign-off |
-| Tile utilization | 54% at RTL freeze | 53.7% at floorplan, 57.0% routed | `vpc_tile_place`, `check_targets` |
+| Tile utilization | 54% at RTL freeze | 53.7% at floorplan, 57.1% routed | `vpc_tile_place`, `check_targets` |
 | Window register file region | under 20% of the tile | 10.5%, north of the products | `check_targets` on the routed tile |
-| SLVT share | 35% at each level | tile 26.2%, top 12.3% (routed) | `check_targets` |
+| SLVT share | 35% at each level | tile 26.2%, top 10.8% (routed, round eco2) | `check_targets` |
 | Throughput | 100% | 100% | bench `workload` |
 | Latency | 13 cycles at most | 10 cycles | bench `workload` |
-| Coverage, lines and branches | 90% | 100% at both levels | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 | top 30/30 and 18/20, tile 29/30 and 17/18 | `signoff --only mutants` |
-| Top outline | about 5:1 | 767.664 x 155.52 um, 4.94:1 | `catbird_vpc_place` |
-| Channels between tiles | 12 um or less | 10.368 um | `catbird_vpc_place` |
-| Top setup slack at 903.5 ps | >= 0 | -168.2 ps (SS), on the set broadcast into tile 7 | `catbird_vpc_route` |
-| Top hold slack | >= 0 | -29.0 ps (FF) | `catbird_vpc_route` |
-| Top DRC (router), LVS, equivalence, gate-level simulation, crossings | clean | 0 router violations; LVS, equivalence, gate-level simulation and crossings pass in the first top sign-off run | `catbird_vpc_route` |
-| Flat timing across the hierarchy (own script) | >= 0, port registers within 30 ps | setup -392.5 ps at SS on the set broadcast, spread 128.3 ps | `scripts/flat_timing.sh` on the routed top |
-| Scan shift through every chain (own script) | every chain | 18 chains of the routed top and 2 of the tile shift clean | `tb/scan_shift/run.sh` |
-| Top static drop | 1.6% per rail | VDD passes, VSS 24.4% (a missing strap join) | first top sign-off run |
+| Coverage, lines and branches | 90% | 100% at both levels | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 | top 30/30 and 18/20, tile 29/30 and 17/18 | sign-off `mutants` |
+| Top outline | about 5:1 | 767.664 x 155.52 um, 4.94:1 | `check_targets` |
+| Channels between tiles | 12 um or less | 10.368 um | `check_targets` |
+| Top setup slack at 903.5 ps | >= 0 | -32.1 ps (SS, 1 of 4,989 endpoints: `in_valid` to F0 gate 7), +77.1 (TT), +141.9 (FF) | top sign-off on round eco2 |
+| Top hold slack | >= 0 | +3.3 ps (FF), +12.1 (TT), +27.4 (SS) | top sign-off on round eco2 |
+| Top shift mode (10 ns) | >= 0 | setup +461.4 ps, hold +3.3 ps | top sign-off on round eco2 |
+| Top port-register skew, clock slew (TT) | 45.2 ps, 60 ps | 27.5 ps at SS (0 of 770 over), 32.2 ps | top sign-off on round eco2 |
+| Top slew, capacitance | Liberty limits (320 ps) | 0 pins over, worst slew 270 ps at SS | top sign-off on round eco2 |
+| Top static drop | 1.6% per rail | VDD 0.94%, VSS 1.18% | top sign-off on round eco2 |
+| Top power (workload, TT) | | 112.7 mW (101.9 mW in the tiles) | top sign-off on round eco2 |
+| Top DRC, LVS, equivalence, gate-level simulation, crossings | clean | clean, 0 router violations | top sign-off on round eco2 |
+| Flat timing across the hierarchy (own script) | >= 0, port registers within 30 ps | setup -47.3 ps at SS, -3.1 ps from W into tile 0; hold passes; spread 68.8 ps at SS and 54.3 ps at FF | `scripts/flat_timing.sh` on round eco2 |
+| Scan shift through every chain (own script) | every chain | 18 chains of the routed top (18,312 scan flops) and 2 of the tile shift clean | `tb/scan_shift/run.sh` |
+
+Open items, each in `signoff/pending`: the top's one setup miss (`catbird_vpc:slack`), flat timing and the cross-level clock spread (`flat_timing`), and the locked cells figures, which are twice the requirements' estimates (`lock_cells`). The plan's designed clock trunk along the north band is not built: the top uses the stock tree with the SRAMs hung after it, a clock-leaf mend and a port-register balance (`doc/specification.rst`, Clocks).
 
 ## Documents
 
@@ -78,7 +92,10 @@ Verilator, Icarus Verilog, KLayout and Python 3. Sign-off is the installed
 | `make ci` | bench, mutants and early sign-off at both levels, the tile to global placement, the top's synthesis, the reset simulation |
 | `make tile-final` | the tile from RTL to routed database and GDS |
 | `make tile-views` | the tile's LEF and Liberty (SS, TT, FF) for the top |
-| `make top-final` | the top from RTL to routed database and GDS |
+| `make top-final` | the top from RTL to routed database and GDS (variant `base`) |
+| `make top-eco-final` | the repair round on the routed top and its final database, parasitics and GDS (variant `eco`, which sign-off reads) |
+| `make handoff` | the hand-off views in `build/handoff`: GDS, abstract LEF, Liberty at SS and FF (each written in a session with that corner alone, from constraints without `set_driving_cell`), netlist, SPEF and the func-mode constraints |
+| `make checks` | the project's own scripts on the routed levels: scan shift, design targets, flat timing |
 | `make signoff` | every level rebuilt and signed off, with the project's own scripts |
 
 Each flow stage keeps a stamp of its inputs' content, so a fresh checkout

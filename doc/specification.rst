@@ -48,6 +48,12 @@ then the rounded square like ``p[0]``.
 synthesis came nearest the estimate of 26,000 cells a tile (24,617 cells at 2
 and 31,385 at 3, with scan flops). The RTL builds at both values.
 
+The top's own logic was planned at about 11,000 cells. With its function
+complete it synthesizes to 5,853 cells, and 12,061 are placed once the tree,
+repair and hold buffers are added (top run of repair round eco2). The planned
+size is corrected to the measured one; the logic is neither padded nor cut to
+meet the estimate.
+
 Set ownership at a swap
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -118,6 +124,9 @@ Stage numbers count register stages from the input pins. Every stage register
 loads only in a cycle in which the stage before it holds a valid block, through
 an integrated clock gate whose enable is that valid ORed with the clk domain's
 reset. The valid bits are never gated, so a bubble never moves the stream.
+F0 has one gate for each lane of eight registers (48 gates), placed among its
+registers and clocking them without a tree, so that ``in_valid`` reaches
+every gate's enable within the input budget.
 
 ===== ======= ============================= ==================================
 Stage Where   Register                      Work before it
@@ -209,16 +218,37 @@ acknowledge, which the APB half synchronizes before it completes the transfer.
 Each half then returns its level to zero. The held request and response
 registers are never reset, so they keep their values through either reset.
 
-The tile's tree starts at its clock pin on the north edge. The top's tree
-feeds the tiles' clock pins, the SRAMs and the top's registers. The SRAMs are
-taken off the tree before it is built and each is then fed by a buffer of its
-own from the nearest ungated register leaf. After the tree, every clock gate
-of F0 and O, the free port registers (``feed_valid``, ``out_valid``) and each
-tile's clock pin (counted at the pin plus the middle of the tile's insertion
-delay) is moved towards the mean arrival of the top's registers at the slow
-and fast corners, by a delay buffer ahead of it or, for a late gate, by moving
-the gate one level up the tree. Port budgets count from that mean. The plan's
-designed trunk along the north band is not built.
+The tile's tree starts at its clock pin on the north edge. The top's tree is
+a trunk of BUFx12 buffers along the north band, halfway between the tiles and
+the core's north edge. From the clock pin at the middle of the north edge it
+halves the row at every level, with a repeater on any segment over 100 um, and
+ends in one tap above each tile's clock pin, so that every tap sees the same
+wire from the pin. Each tile's clock pin hangs on its tap. From each tap
+three branches leave: a chain of BUFx4 delay stages to the tile's six F0
+gates, a BUFx8 branch for the other north-band registers nearest that tile,
+and a BUFx12 drop down the channel east of the tile (the last tile's down the
+core's east edge), which clocks the tile's O gate and, through a BUFx8 at the
+channel's south end, the other south-band registers. A BUFx8 branch from the
+first tap feeds the register block and the set store at the west end. The
+tree builder then builds local trees only on the branch nets and on the
+outputs of every clock gate except those of F0.
+
+The length of each F0 chain is chosen before the tree is built, by timing it
+with one stage and with two at the slow and fast corners, so that the F0
+registers meet the tile's clock pin plus the middle of the tile's insertion
+delay from its Liberty. Each F0 gate, sized up to ICGx3, is placed at the
+centre of its eight registers and drives them without a tree. The SRAMs are
+taken off the clock before the trunk is built, and each is then fed by a
+buffer of its own from the nearest ungated register leaf. After the tree,
+leaf drivers far from their registers get a buffer at their registers' centre
+(F0 lanes excepted), and every clock gate of F0 and O, the free port
+registers (``feed_valid``, ``out_valid``) and each tile's clock pin (counted
+at the pin plus the middle of the tile's insertion delay) is moved towards
+the mean arrival of the top's registers at the slow and fast corners, by a
+delay buffer ahead of it or, for a late gate, by moving the gate one level
+up the tree. These two steps remain because the trees below the O gates and
+the other gates, and the free port registers, can only be timed once the
+tree builder has built them. Port budgets count from that mean.
 
 Resets
 ------

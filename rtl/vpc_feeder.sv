@@ -29,24 +29,34 @@ module vpc_feeder
     end
   end
 
-  // input samples, one gate per tile slice
+  // input samples, one gate per lane
+  // Each gate clocks only the eight registers of its lane, so that it sits
+  // among them and clocks them without a tree. A gate of a whole slice
+  // needed a tree below it and was clocked too early for the in_valid
+  // enable to reach the far end of the row.
   for (genvar t = 0; t < TILES; t++) begin : g_slice
-    logic slice_clk;
     logic [SLICE_BITS-1:0] slice;
 
-    vpc_clock_gate u_gate (
-      .clk        (clk),
-      .enable     (in_valid || !rst_n[t/HALF]),
-      .test_enable(scan_en),
-      .gated_clk  (slice_clk)
-    );
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      logic lane_clk;
+      logic [SAMPLE_BITS-1:0] lane;
 
-    always_ff @(posedge slice_clk) begin
-      if (!rst_n[t/HALF]) begin
-        slice <= '0;
-      end else begin
-        slice <= in_samples[t*SLICE_BITS +: SLICE_BITS];
+      vpc_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (in_valid || !rst_n[t/HALF]),
+        .test_enable(scan_en),
+        .gated_clk  (lane_clk)
+      );
+
+      always_ff @(posedge lane_clk) begin
+        if (!rst_n[t/HALF]) begin
+          lane <= '0;
+        end else begin
+          lane <= in_samples[(t*LANES+l)*SAMPLE_BITS +: SAMPLE_BITS];
+        end
       end
+
+      assign slice[l*SAMPLE_BITS +: SAMPLE_BITS] = lane;
     end
 
     assign samples[t*SLICE_BITS +: SLICE_BITS] = slice;

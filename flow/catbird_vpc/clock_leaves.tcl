@@ -62,6 +62,10 @@ proc ::clock_leaves::mend {} {
     if {$driver eq "NULL"} {
       continue
     }
+    # the F0 gates drive their lanes without a tree on purpose
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
     # the registers and clock gates on the net; buffers of the tree, the
     # tree builder's dummy loads and macros stay where they are
     set sinks {}

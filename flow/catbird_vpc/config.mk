@@ -97,10 +97,11 @@ export SKIP_BUFFER_REMOVAL = 1
 export SLEW_MARGIN = 30
 
 # clock tree
-# The tiles' Liberty carries their insertion delay, against which the tree
-# builder delays the register tree. Repair runs in POST_CTS_TCL after the
-# constraints are read again, so the port budgets count from the built tree.
-export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_prepare.tcl
+# The trunk (clock_trunk.tcl) is built ahead of the tree builder, which then
+# builds only the local trees on the nets that the trunk lists in CTS_ARGS.
+# Repair runs in POST_CTS_TCL after the constraints are read again, so the
+# port budgets count from the built tree.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,8 +1,8 @@
 # Port-register balance after the tree
 #
-# The stock tree puts the sixteen clock gates of F0 and O and the eight tiles
-# on one macro tree and balances them coarsely. On the first routed top the
-# 48 registers behind each gate sat within 3 ps of one another, but the gates'
+# The stock tree puts the clock gates of F0 and O and the eight tiles on one
+# macro tree and balances them coarsely. On the first routed top the 48
+# registers behind each O gate sat within 3 ps of one another, but the gates'
 # groups spread from 61 ps before to 56 ps after the mean arrival of the
 # top's registers at the slow corner, and the tiles' registers sat 40 to
 # 85 ps ahead of it (runs/catbird_vpc_cts.rst). Sign-off holds every port
@@ -19,6 +19,8 @@
 namespace eval ::port_skew {
   variable pad_master BUFx2_ASAP7_75t_R
   variable rounds 10
+  variable prefix skewpad_
+  variable estimate 1
   variable count 0
   variable groups {}
   variable insertion {}
@@ -78,7 +80,7 @@ proc ::port_skew::collect {} {
   set total 0
   foreach inst [$block getInsts] {
     set name [plain [$inst getName]]
-    if {![regexp {^u_(feeder/(g_slice\[\d+\]\.slice|feed_valid)|output/(g_slice\[\d+\]\.slice|out_valid))} $name]} {
+    if {![regexp {^u_(feeder/(g_slice\[\d+\]\.g_lane\[\d+\]\.lane|feed_valid)|output/(g_slice\[\d+\]\.slice|out_valid))} $name]} {
       continue
     }
     if {![[$inst getMaster] isSequential]} {
@@ -110,7 +112,10 @@ proc ::port_skew::collect {} {
 proc ::port_skew::measure {} {
   variable groups
   variable insertion
-  estimate_parasitics -placement
+  variable estimate
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
   set by_name {}
   set sums {}
@@ -152,10 +157,14 @@ proc ::port_skew::measure {} {
 # a buffer of pad_master between the pin and its net
 proc ::port_skew::pad {iterm {y_offset 0}} {
   variable pad_master
+  variable prefix
   variable count
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $pad_master]
-  set name "skewpad_[incr count]"
+  set name "$prefix[incr count]"
+  if {[$block findInst $name] ne "NULL" || [$block findNet "${name}_clk"] ne "NULL"} {
+    utl::error FLW 988 "port balance: $name is taken, so the prefix $prefix has been used on this database before"
+  }
   set buffer [odb::dbInst_create $block $master $name]
   set net [$iterm getNet]
   set padded [odb::dbNet_create $block "${name}_clk"]
@@ -231,9 +240,24 @@ proc ::port_skew::score {slow fast} {
 # corners', is lowest, and only if it gains at least gain_limit. A move's
 # effect is first guessed and then taken from what the group's last move of
 # that kind did.
-proc ::port_skew::balance {} {
+#
+# The added buffers are named pad_prefix with a count, and their nets take
+# _clk after that. With estimation at 1 each measure estimates the parasitics
+# from placement, and at 0 it times with those already loaded, on which the
+# new nets count as unloaded wires.
+proc ::port_skew::balance {pad_prefix estimation} {
   variable groups
   variable rounds
+  variable prefix
+  variable estimate
+  variable count
+  if {$pad_prefix eq "" || $estimation ni {0 1}} {
+    utl::error FLW 989 "port balance: give a buffer prefix and 0 or 1, not '$pad_prefix' '$estimation'"
+  }
+  set prefix $pad_prefix
+  set estimate $estimation
+  set count 0
+  set groups {}
   read_insertion
   collect
   set gain_limit 3e-12
@@ -304,5 +328,3 @@ proc ::port_skew::balance {} {
     report $round [measure]
   }
 }
-
-::port_skew::balance

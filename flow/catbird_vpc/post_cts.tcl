@@ -65,6 +65,8 @@ foreach pin $::sram_clock_pins {
 }
 global_connect
 
+source $::env(TOP_FLOW_DIR)/feeder_gates.tcl
+
 # budgets from the built tree
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/constraints/catbird_vpc.sdc
@@ -75,6 +77,7 @@ estimate_parasitics -placement
 source $::env(TOP_FLOW_DIR)/clock_leaves.tcl
 estimate_parasitics -placement
 source $::env(TOP_FLOW_DIR)/port_skew.tcl
+::port_skew::balance skewpad_ 1
 source $::env(PROJECT_DIR)/constraints/catbird_vpc.sdc
 estimate_parasitics -placement
 

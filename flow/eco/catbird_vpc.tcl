@@ -1,10 +1,11 @@
 # Repair round on the routed top
 #
-# Reads the routed database of the base run with its extracted parasitics,
-# repairs slew, capacitance, setup and hold there, and routes the changed
-# nets again. Cells that the round neither adds nor resizes keep their place;
-# every net whose pins changed or moved loses its wires and is routed anew.
-# The result is this variant's 5_route.odb, from which the stock final
+# Reads the routed database of the variant it repairs, with its extracted
+# parasitics, repairs slew, capacitance, setup and hold there, and routes the
+# changed nets again. Cells that the round neither adds nor resizes are locked
+# in legalization, and the round fails if the others can't be placed around
+# them. Every net whose pins changed or moved loses its wires and is routed
+# anew. The result is this variant's 5_route.odb, from which the stock final
 # stage writes the database, the parasitics and the GDS.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_base.odb 5_route_base.sdc
@@ -48,30 +49,17 @@ slack_line before
 # fillers leave room for the new cells, and are placed again at the end
 remove_fillers
 set before [snapshot]
-set unchanged {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend unchanged $inst
-  }
-}
 
 global_route -start_incremental
 
 # The port balance of the tree stage worked from placement estimates. It
-# runs again here on the extracted parasitics, so estimation is switched
-# off while it runs; its few new nets count as unloaded wires.
+# runs again here on the extracted parasitics, without estimation. Each
+# round names its buffers after its own variant (ecopad_, eco2pad_), because
+# the database already holds those of the tree stage and the rounds before.
 # the mean-arrival procedures that the constraints source
 source /opt/signoff/sdc.tcl
-rename estimate_parasitics estimate_parasitics_kept
-proc estimate_parasitics {args} {}
-# Its buffers take the prefix ecopad_, since the tree stage's skewpad_
-# names are taken.
-set file [open $::env(TOP_FLOW_DIR)/port_skew.tcl]
-set text [string map {skewpad_ ecopad_} [read $file]]
-close $file
-uplevel #0 $text
-rename estimate_parasitics ""
-rename estimate_parasitics_kept estimate_parasitics
+source $::env(TOP_FLOW_DIR)/port_skew.tcl
+::port_skew::balance $::env(FLOW_VARIANT)pad_ 0
 slack_line balanced
 
 repair_design_helper
@@ -79,24 +67,57 @@ repair_timing_helper -setup
 repair_timing_helper -hold -max_buffer_percent 60
 slack_line repaired
 
-# Only new and resized cells move in legalization, where they fit. Where a
-# crowded spot leaves one without room, every cell may move, and the nets of
-# the moved ones are routed again below.
-foreach inst $unchanged {
-  $inst setPlacementStatus LOCKED
+# legalization around the unchanged cells
+# The cells to lock are found by name, master and place in the snapshot.
+# Handles taken before the repairs must not be used for this, because odb
+# gives a destroyed instance's handle to the next instance created, and a
+# lock on that or on a resized cell leaves it overlapping where it stands.
+lassign $before cells nets
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name] && [dict get $cells $name] eq $now} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
-set locked_failed [catch {detailed_placement} message]
-foreach inst $unchanged {
+set failed [catch {detailed_placement} message]
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-if {$locked_failed || [catch {check_placement} message]} {
-  utl::warn FLW 994 "eco: legalization with the old cells locked failed ($message), so all cells may move"
-  detailed_placement
+if {$failed || [catch {check_placement -verbose} message]} {
+  utl::error FLW 994 "eco: legalization with [llength $locked] unchanged cells locked failed ($message)"
 }
-check_placement -verbose
+
+# cells added, resized, removed and moved
+set added 0
+set resized 0
+set displaced 0
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} {
+    incr added
+    continue
+  }
+  incr kept
+  lassign [dict get $cells $name] master location orient
+  set new_master [[$inst getMaster] getName]
+  if {$new_master ne $master} {
+    incr resized
+  }
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    incr displaced
+    if {$new_master eq $master} {
+      utl::error FLW 995 "eco: $name moved in legalization but was neither added nor resized"
+    }
+  }
+}
+set removed [expr {[dict size $cells] - $kept}]
+utl::info FLW 996 "eco: $added cells added, $resized resized, $removed removed; $displaced resized cells moved in legalization, [llength $locked] locked"
 
 # nets whose pins changed or whose cells moved lose their wires
-lassign $before cells nets
 set touched 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] in {POWER GROUND}} {

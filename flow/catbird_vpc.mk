@@ -20,7 +20,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 TOP_SETTINGS = NUM_CORES=$(TOP_NUM_CORES) 'DONT_USE_CELLS=$(TOP_DONT_USE)' 'ORFS_ARGS=$(TOP_ORFS_ARGS)'
 TOP_RTL = $(wildcard $(PROJECT_DIR)/rtl/*.sv)
-TOP_LATE_SCRIPTS = $(addprefix $(TOP_FLOW)/, clock_prepare.tcl post_cts.tcl clock_leaves.tcl port_skew.tcl final_report.tcl)
+TOP_LATE_SCRIPTS = $(addprefix $(TOP_FLOW)/, clock_prepare.tcl post_cts.tcl feeder_gates.tcl clock_leaves.tcl port_skew.tcl final_report.tcl) $(wildcard $(TOP_FLOW)/clock_trunk*.tcl)
 TOP_SCRIPTS = $(filter-out $(TOP_LATE_SCRIPTS), $(wildcard $(TOP_FLOW)/*.tcl) $(wildcard $(PROJECT_DIR)/flow/scripts/*.tcl))
 TOP_SDC = $(PROJECT_DIR)/constraints/catbird_vpc.sdc
 
@@ -178,7 +178,7 @@ TOP_$(1)_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 top-$(1): $(3)
 	$(STAMP) --stage route --stamp $(TOP_WORK)/stamps/$(1)/eco --config $(TOP_CONFIG) \
 	  --input $$(TOP_$(1)_FROM)/5_route.odb $$(TOP_$(1)_FROM)/5_route.sdc $$(TOP_$(1)_FROM)/6_final.spef \
-	  $(sort $(TOP_ECO_SCRIPT) $(4)) \
+	  $(sort $(TOP_ECO_SCRIPT) $(4)) $(TOP_FLOW)/port_skew.tcl \
 	  --set $(TOP_SETTINGS) --tool $(TOOL_VERSIONS) \
 	  --output $$(TOP_$(1)_RESULTS)/5_route.odb $$(TOP_$(1)_RESULTS)/5_route.sdc \
 	  -- $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile top-do-$(1)
@@ -207,27 +207,3 @@ endef
 
 $(eval $(call eco_round,eco,base,top-final,$(TOP_ECO_SCRIPT)))
 $(eval $(call eco_round,eco2,eco,top-eco-final,$(TOP_ECO2_SCRIPT)))
-
-# hand-off views
-# GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and
-# the func-mode constraints of the last repair round, in build/handoff.
-HANDOFF_DIR = $(BUILD_DIR)/handoff
-HANDOFF_SCRIPT = $(PROJECT_DIR)/flow/handoff/catbird_vpc.tcl
-HANDOFF_ARGS = RUN_SCRIPT=$(HANDOFF_SCRIPT) HANDOFF_DIR=$(HANDOFF_DIR)
-
-.PHONY: handoff top-do-handoff
-handoff: top-$(TOP_FINAL_VARIANT)-final
-	$(STAMP) --stage final --stamp $(TOP_WORK)/stamps/$(TOP_FINAL_VARIANT)/handoff \
-	  --input $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.spef $(TOP_FINAL_RESULTS)/6_final.gds \
-	  $(TOP_SDC) $(HANDOFF_SCRIPT) --tool $(TOOL_VERSIONS) \
-	  --output $(HANDOFF_DIR)/catbird_vpc.gds $(HANDOFF_DIR)/catbird_vpc.lef $(HANDOFF_DIR)/catbird_vpc_slow.lib \
-	  $(HANDOFF_DIR)/catbird_vpc_fast.lib $(HANDOFF_DIR)/catbird_vpc.v $(HANDOFF_DIR)/catbird_vpc.spef \
-	  $(HANDOFF_DIR)/catbird_vpc.sdc \
-	  -- $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile top-do-handoff
-
-top-do-handoff:
-	mkdir -p $(HANDOFF_DIR)
-	$(TOP_$(TOP_FINAL_VARIANT)_ORFS) run $(HANDOFF_ARGS) CORNERS=slow HANDOFF_CORNER=slow RUN_LOG_NAME_STEM=7_handoff_slow
-	$(TOP_$(TOP_FINAL_VARIANT)_ORFS) run $(HANDOFF_ARGS) CORNERS=fast HANDOFF_CORNER=fast RUN_LOG_NAME_STEM=7_handoff_fast
-	cp $(TOP_FINAL_RESULTS)/6_final.gds $(HANDOFF_DIR)/catbird_vpc.gds
-	cp $(TOP_FINAL_RESULTS)/6_final.spef $(HANDOFF_DIR)/catbird_vpc.spef

@@ -26,18 +26,64 @@ foreach inst [$block getInsts] {
 # chain order
 # Chain 16 runs east along the north band and back west along the south band,
 # so that both ends lie at the west edge beside the scan pins. Chain 17 stays
-# in the west end and runs north to south.
-proc chain_key {inst clock middle width} {
-  lassign [$inst getLocation] x y
+# in the west end and runs north to south. The flops behind one clock gate
+# stay together, ordered by place, and the groups follow one another by the
+# place of their centre: a hop between two gates' branches can see their
+# whole skew, and in position order alone about 1,300 hops needed hold
+# buffers at the fast corner (runs/catbird_vpc_cts.rst).
+proc chain_key {x y clock middle width} {
   if {$clock eq "pclk"} {
     return [expr {-$y}]
   }
   expr {$y >= $middle ? $x : 2 * $width - $x}
 }
 
+proc clock_gate {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set gate [$driver getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    return ""
+  }
+  return [$gate getName]
+}
+
+proc chain_order {insts clock middle width} {
+  set groups {}
+  foreach inst $insts {
+    set gate [clock_gate $inst]
+    if {$gate eq ""} {
+      set gate "free [$inst getName]"
+    }
+    dict lappend groups $gate $inst
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] inst_x inst_y
+      set x [expr {$x + $inst_x}]
+      set y [expr {$y + $inst_y}]
+    }
+    set count [llength $members]
+    set group_key [chain_key [expr {$x / $count}] [expr {$y / $count}] $clock $middle $width]
+    foreach inst $members {
+      lassign [$inst getLocation] inst_x inst_y
+      lappend keyed [list $group_key $gate [chain_key $inst_x $inst_y $clock $middle $width] $inst]
+    }
+  }
+  set keyed [lsort -real -index 2 $keyed]
+  set keyed [lsort -index 1 $keyed]
+  set keyed [lsort -real -index 0 $keyed]
+  utl::info FLW 952 "scan: $clock flops in [dict size $groups] groups by clock gate"
+  lmap entry $keyed {lindex $entry 3}
+}
+
 foreach {chain clock} {16 clk 17 pclk} {
-  set keyed [lmap inst [dict get $flops $clock] {list [chain_key $inst $clock $middle $width] $inst}]
-  set order [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  set order [chain_order [dict get $flops $clock] $clock $middle $width]
   if {![llength $order]} {
     utl::error FLW 949 "scan: chain $chain on $clock has no flops"
   }
@@ -56,7 +102,14 @@ foreach {chain clock} {16 clk 17 pclk} {
   set order [concat [lreplace $order $index $index] [list $keeper]]
 
   set previous [scan::port_net $block "scan_in\[$chain\]"]
+  set crossings 0
+  set last_gate [clock_gate [lindex $order 0]]
   foreach inst $order {
+    set gate [clock_gate $inst]
+    if {$gate ne $last_gate} {
+      incr crossings
+      set last_gate $gate
+    }
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
     if {$previous eq "NULL"} {
@@ -65,5 +118,5 @@ foreach {chain clock} {16 clk 17 pclk} {
     }
   }
   scan::drive_port $block "scan_out\[$chain\]" $previous
-  utl::info FLW 951 "scan: chain $chain on $clock holds [llength $order] flops from [[lindex $order 0] getName] to [[lindex $order end] getName]"
+  utl::info FLW 951 "scan: chain $chain on $clock holds [llength $order] flops from [[lindex $order 0] getName] to [[lindex $order end] getName], $crossings hops between clock gates"
 }

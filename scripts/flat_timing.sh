@@ -22,6 +22,7 @@ failed=0
 for mode in func shift; do
   for corner in slow fast; do
     log=$out/${mode}_${corner}.log
+    start=$SECONDS
     SIGNOFF_MODE=$mode FLAT_CORNER=$corner FLAT_REPORTS=$out FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} \
       FLAT_TOP_NETLIST=$top_netlist FLAT_TOP_SPEF=$top_spef \
       FLAT_TILE_NETLIST=$tile_netlist FLAT_TILE_SPEF=$tile_spef \
@@ -29,6 +30,7 @@ for mode in func shift; do
       < /dev/null > "$log" 2>&1
     status=$?
     grep '^flat_timing:' "$log"
+    echo "flat_timing: $mode $corner took $((SECONDS - start)) s"
     if [ $status -ne 0 ] || ! grep -q "^flat_timing: $mode $corner finished with 0 failures" "$log"; then
       grep -q "^flat_timing: $mode $corner finished" "$log" || { tail -5 "$log"; echo "flat_timing: FAIL $mode $corner stopped with $status"; }
       failed=$((failed + 1))

@@ -13,6 +13,7 @@ all: tile-place
 include $(PROJECT_DIR)/flow/vpc_tile.mk
 -include $(PROJECT_DIR)/flow/catbird_vpc.mk
 -include $(PROJECT_DIR)/flow/checks.mk
+-include $(PROJECT_DIR)/flow/handoff.mk
 
 # continuous integration
 .PHONY: ci

@@ -32,5 +32,11 @@ FLAT_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
 check-flat:
 	$(PROJECT_DIR)/scripts/flat_timing.sh $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF)
 
+# hand-off abstracts against the pin sides and layers
+.PHONY: check-lef
+check-lef:
+	python3 $(PROJECT_DIR)/scripts/check_lef.py $(PROJECT_DIR)/doc/interface.rst \
+	  $(HANDOFF_TOP)/catbird_vpc.lef $(HANDOFF_TILE)/vpc_tile.lef
+
 .PHONY: checks
-checks: check-scan-tile check-targets-tile check-scan-top check-targets-top check-flat
+checks: check-scan-tile check-targets-tile check-scan-top check-targets-top check-flat check-lef

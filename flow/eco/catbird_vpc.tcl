@@ -67,6 +67,12 @@ repair_timing_helper -setup
 repair_timing_helper -hold -max_buffer_percent 60
 slack_line repaired
 
+# a round's own repairs, from the script that sources this one
+if {[info procs ::eco_round::repair] ne ""} {
+  ::eco_round::repair
+  slack_line "round repairs"
+}
+
 # legalization around the unchanged cells
 # The cells to lock are found by name, master and place in the snapshot.
 # Handles taken before the repairs must not be used for this, because odb
@@ -163,6 +169,19 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+
+# A net named as an instance (the trunk's buffers and their nets share
+# names) makes the extraction's internal nodes read as that instance's pins
+# (STA-1652), and its wire resistance is lost. Such nets get a suffix.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    $net rename "${name}_net"
+    incr renamed
+  }
+}
+utl::info FLW 997 "eco: $renamed nets renamed apart from their instances"
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

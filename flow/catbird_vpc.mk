@@ -207,3 +207,21 @@ endef
 
 $(eval $(call eco_round,eco,base,top-final,$(TOP_ECO_SCRIPT)))
 $(eval $(call eco_round,eco2,eco,top-eco-final,$(TOP_ECO2_SCRIPT)))
+
+# pictures
+# Boxes of the placed top with its trunk, and of the last round's database,
+# for the run records and the README.
+TOP_PICTURE_WIDTH = 1600
+
+.PHONY: top-pictures
+top-pictures:
+	TOP_BOXES_DB=$(TOP_RESULTS)/4_cts.odb TOP_BOXES_FILE=$(TOP_REPORTS)/4_cts_boxes.txt \
+	  openroad -exit -no_init -no_splash -threads 2 $(PROJECT_DIR)/scripts/top_boxes.tcl
+	klayout -b -r $(PROJECT_DIR)/scripts/boxes_image.py -rd boxes=$(TOP_REPORTS)/4_cts_boxes.txt \
+	  -rd png=$(TOP_REPORTS)/4_cts_boxes.png -rd width=$(TOP_PICTURE_WIDTH)
+	TOP_BOXES_DB=$(TOP_FINAL_RESULTS)/6_final.odb \
+	  TOP_BOXES_FILE=$(TOP_WORK)/reports/asap7/catbird_vpc/$(TOP_FINAL_VARIANT)/6_final_boxes.txt \
+	  openroad -exit -no_init -no_splash -threads 2 $(PROJECT_DIR)/scripts/top_boxes.tcl
+	klayout -b -r $(PROJECT_DIR)/scripts/boxes_image.py \
+	  -rd boxes=$(TOP_WORK)/reports/asap7/catbird_vpc/$(TOP_FINAL_VARIANT)/6_final_boxes.txt \
+	  -rd png=$(TOP_WORK)/reports/asap7/catbird_vpc/$(TOP_FINAL_VARIANT)/6_final_boxes.png -rd width=$(TOP_PICTURE_WIDTH)

@@ -32,6 +32,20 @@ FLAT_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
 check-flat:
 	$(PROJECT_DIR)/scripts/flat_timing.sh $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF)
 
+# clock arrival at the top's port registers and the tile pins
+# The ORFS run target pipes its log through tee, so the verdict is read from
+# the log.
+CLOCK_SPREAD_RESULTS ?= $(TOP_FINAL_RESULTS)
+CLOCK_SPREAD_LOG = $(TOP_WORK)/logs/asap7/catbird_vpc/$(TOP_FINAL_VARIANT)/8_clock_spread.log
+
+.PHONY: check-clock
+check-clock:
+	rm -f $(CLOCK_SPREAD_LOG)
+	$(TOP_$(TOP_FINAL_VARIANT)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_spread.tcl \
+	  RUN_LOG_NAME_STEM=8_clock_spread CLOCK_SPREAD_RESULTS=$(CLOCK_SPREAD_RESULTS) > /dev/null
+	grep '^clock_spread: .*\(groups\|spread\|FAIL\|passed\)' $(CLOCK_SPREAD_LOG)
+	grep -q '^clock_spread: passed' $(CLOCK_SPREAD_LOG)
+
 # hand-off abstracts against the pin sides and layers
 .PHONY: check-lef
 check-lef:
@@ -39,4 +53,4 @@ check-lef:
 	  $(HANDOFF_TOP)/catbird_vpc.lef $(HANDOFF_TILE)/vpc_tile.lef
 
 .PHONY: checks
-checks: check-scan-tile check-targets-tile check-scan-top check-targets-top check-flat check-lef
+checks: check-scan-tile check-targets-tile check-scan-top check-targets-top check-flat check-clock check-lef

@@ -157,6 +157,24 @@ if {[env_var_exists_and_non_empty ECO_STOP_BEFORE_ROUTE]} {
   exit
 }
 
+# The router gives access points only to the pins of nets that it has to
+# route. Kept wires near the round's cells got ripped up in its later passes,
+# and round eco stopped there on a pin without one (DRT-1231) after 27
+# minutes. Every wire goes, and the router works from the global route's
+# guides, which the round has brought up to date.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+utl::info FLW 989 "eco: wires of all $cleared routed nets removed for detailed routing"
+
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)

@@ -108,11 +108,21 @@ Script                         Checks                                       Stat
                                position, SLVT share; the top's tile row,    routed levels
                                channels, aspect ratio, macro orientations,
                                SRAM position and SLVT share
-``scripts/flat_timing.sh``     both levels' routed netlists and extraction  fails: setup and
-                               flat in sta, each mode at SS and FF: slack,  clock spread
-                               worst paths across tile edges, clock
-                               arrival spread at F0, O and the tiles' port
+``scripts/flat_timing.sh``     both levels' routed netlists and extraction  FLAT_STATUS
+                               flat in sta, each mode at SS and FF: slack,
+                               worst paths across tile edges, the worst
+                               setup and hold path of each session and of
+                               each failing figure by name, clock arrival
+                               spread at F0, O and the tiles' port
                                registers
+``scripts/clock_spread.tcl``   clock arrival at the top's F0 and O gates,   CLOCK_STATUS
+                               free port registers and each tile's clock
+                               pin plus the middle of its insertion delay,
+                               at SS and FF, against 30 ps
+``scripts/check_lef.py``       each hand-off abstract: signal pins on their passes at both
+                               stated edges and layers, M1 to M7 (M1 to M6  levels
+                               in the tile) obstructed over the die,
+                               supply pins only above
 ============================== ============================================ ====================
 
 Each script was seen to fail on a bad input: ``tb/reset_x/run.sh`` on a copy with the
@@ -129,7 +139,13 @@ copy of the routed tile with one window cell moved to the corner of the core
 turned to R0 and tile 7 moved 5 um east (pins facing west, a 15.4 um channel).
 ``flat_timing.sh`` failed on the placed top, which has no clock tree
 (arrival spread 2,085.6 ps at SS), and on a tile extraction with ten nets
-removed (80 loaded drivers unannotated). Every script also fails when one of
+removed (80 loaded drivers unannotated), and again, once it named its worst
+paths, on a tile extraction with 0.3 pF added to one product net (setup
+-477.7 ps at SS, with the path named). ``check_lef.py`` failed on a copy of
+the top's abstract with one pin moved to the wrong layer and another off its
+edge, a supply pin on M7 and the M7 obstruction removed. ``clock_spread.tcl``
+failed on the base run of the top with the trunk (82.1 ps at SS), whose
+extraction had lost the trunk's wires. Every script also fails when one of
 its input files is missing.
 
 Script results

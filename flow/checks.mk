@@ -33,8 +33,8 @@ check-flat:
 	$(PROJECT_DIR)/scripts/flat_timing.sh $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF)
 
 # clock arrival at the top's port registers and the tile pins
-# The ORFS run target pipes its log through tee, so the verdict is read from
-# the log.
+# The verdict is read from the log, which the summary lines are printed
+# from whether the session passed or not.
 CLOCK_SPREAD_RESULTS ?= $(TOP_FINAL_RESULTS)
 CLOCK_SPREAD_LOG = $(TOP_WORK)/logs/asap7/catbird_vpc/$(TOP_FINAL_VARIANT)/8_clock_spread.log
 
@@ -42,7 +42,7 @@ CLOCK_SPREAD_LOG = $(TOP_WORK)/logs/asap7/catbird_vpc/$(TOP_FINAL_VARIANT)/8_clo
 check-clock:
 	rm -f $(CLOCK_SPREAD_LOG)
 	$(TOP_$(TOP_FINAL_VARIANT)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_spread.tcl \
-	  RUN_LOG_NAME_STEM=8_clock_spread CLOCK_SPREAD_RESULTS=$(CLOCK_SPREAD_RESULTS) > /dev/null
+	  RUN_LOG_NAME_STEM=8_clock_spread CLOCK_SPREAD_RESULTS=$(CLOCK_SPREAD_RESULTS) > /dev/null || true
 	grep '^clock_spread: .*\(groups\|spread\|FAIL\|passed\)' $(CLOCK_SPREAD_LOG)
 	grep -q '^clock_spread: passed' $(CLOCK_SPREAD_LOG)
 

@@ -8,7 +8,12 @@ its severity, the fix that the specification now carries, and the test or run
 that covers it. The status is that of the runs in the run records and the
 verification record: the bench and reset simulation on the RTL at
 ``POSITIONS = 2``, the tile's whole sign-off run on its routed database, and
-the top's runs as far as they went.
+the top's runs as far as they went. The change of F0 to one clock gate a
+lane was reviewed the same way, from the requirements and the changed
+specification, and its findings are G1 to G5. The designed trunk was
+reviewed in the same way once it was built, with the tree-stage and global
+route databases of its first run at hand, and its findings are T1 to T6.
+T7 was found at sign-off.
 
 ======= ======================================== ======== ============================================ ============================================= ===============
 Finding Failing case                             Severity Fix                                          Covered by                                    Status
@@ -55,4 +60,53 @@ S2      A copied reset asserted asynchronously   serious  Both copies are synchr
         into live logic can corrupt a transfer            and release in the receiving clock, and the  check of the sign-off run
         or an SRAM write                                  request and response data registers are
                                                           never reset.
+G1      The flow step for the lane gates counted serious  The step expects 48 gates of eight registers top tree stage: 48 FLW-0992 lines, each with  passes
+        64 gates, but the RTL has 8 x 6 = 48, so          each, as the specification states.           8 registers
+        the tree stage stopped (FLW-0993)
+G2      The port balance became a procedure that serious  post_cts.tcl calls the balance with its      top tree stage log (FLW-0984); sign-off       passes, tree
+        the tree stage no longer called, so each          buffer prefix after sourcing it.             ``clocks``
+        lane's registers would stay 15 to 25 ps
+        early and port skew exceed 45.2 ps
+G3      ICGx2 has ICGx1's output transition (86  minor    The lane gates are sized to ICGx3, and the   top tree stage log (no FLW-0975 line for an   passes, tree
+        ps at 11.5 fF, SS), so a lane could               leaf mend leaves nets driven by a clock gate F0 lane); sign-off ``clocks`` clock slew
+        exceed the 50 ps leaf limit and get a             alone.
+        tree buffer back from the leaf mend
+G4      Six processes on six gated clocks wrote  minor    Each lane has its own 8-bit register,        netlist names                                 passes
+        parts of one slice vector (lint                   assigned into the slice.                     ``g_slice[t].g_lane[l].lane[b]``; bench at
+        MULTIDRIVEN), and synthesis named the F0                                                       the top
+        flops after feed_samples
+G5      Comments still described one gate a      minor    Comments corrected.                          reading                                       done
+        slice and sixteen gates of F0 and O
+T1      Tile inputs take slews that the tile's   serious  Write a max_transition at the slew the tile  flat timing; a slew check of the tile pins    open
+        view ignores: it has no max_transition            was closed with on every input of the tile's
+        and scalar setup arcs. On the base run            views, so that the top's repair buffers
+        1,297 of 2,104 tile input pins were over          those nets. Not done: the views are inputs
+        200 ps at SS (worst 753 ps at tile 0's            of the top's floorplan, and the change needs
+        xchg_in[11]), and a 674 ps slew adds              a whole top run.
+        about 110 ps inside the tile
+T2      W's gate hangs behind tile 4's south     medium   The second repair round lifts W's gate while round eco2 log (FLW-1000); flat timing W into passes   
+        branch and two tree levels, about 50 ps           it is more than 15 ps late (and feed_valid   tile 0
+        after the mean at the tree stage, and W           and out_valid likewise).
+        launches into tile 0 across the row
+T3      Tile 0's tap also drives the west        medium   Give the west branch a BUFx12 of its own at  check-clock on the routed top (tile 0 against open
+        branch, so its clock pin sees 68 ps of            the tap. Not done in this run.               the others)
+        slew at SS against 36 to 42 ps at the
+        others, and the tile's insertion grows
+        by 17 ps there
+T4      The balance is judged on placement       medium   Each repair round runs the balance again on  check-clock on the last round                 fails the aim
+        estimates with M5 clock wires, while the          the extraction.
+        router puts the trunk on M6 and the
+        drops on M7
+T5      The F0 chain fit never chooses one       minor    Allow one stage and stop with an error when  tree stage with the tile's views shifted by   open
+        stage, reports its residue only as a              the fit is over 15 ps off. Not done.         90 ps
+        note, and the leaf mend then buffers the
+        fitted chains (58 to 81 ps)
+T6      The drops are 145 to 149 um without a    minor    Apply the repeater rule to the drops and the sign-off clocks (clock slew)                  open
+        repeater, against the specification's             west branch. Not done; clock slew at the
+        100 um rule for the trunk                         registers passes at sign-off.
+T7      The trunk names each buffer and its net  serious  The repair round renames every net that      sign-off parasitics on the last round         passes   
+        alike, so the extraction's internal               shares an instance's name; the trunk script
+        nodes read as the buffer's pins                   should name its nets apart.
+        (STA-1652) and 74 nets lost their
+        parasitics at sign-off
 ======= ======================================== ======== ============================================ ============================================= ===============

@@ -108,14 +108,14 @@ Script                         Checks                                       Stat
                                position, SLVT share; the top's tile row,    routed levels
                                channels, aspect ratio, macro orientations,
                                SRAM position and SLVT share
-``scripts/flat_timing.sh``     both levels' routed netlists and extraction  FLAT_STATUS
-                               flat in sta, each mode at SS and FF: slack,
+``scripts/flat_timing.sh``     both levels' routed netlists and extraction  fails: clock
+                               flat in sta, each mode at SS and FF: slack,  spread
                                worst paths across tile edges, the worst
                                setup and hold path of each session and of
                                each failing figure by name, clock arrival
                                spread at F0, O and the tiles' port
                                registers
-``scripts/clock_spread.tcl``   clock arrival at the top's F0 and O gates,   CLOCK_STATUS
+``scripts/clock_spread.tcl``   clock arrival at the top's F0 and O gates,   fails the aim
                                free port registers and each tile's clock
                                pin plus the middle of its insertion delay,
                                at SS and FF, against 30 ps
@@ -180,28 +180,25 @@ channels               seven of 10.368 um                               same
 aspect ratio           767.66 x 155.52 um, 4.94:1                       same
 SRAMs                  both MY, pins facing east, x 3.5 to 20.2 um,     same
                        west of the tiles at x 45.4 um
-top SLVT               1,301 of 12,061 cells, 10.8%                     same
-flat setup, func       -47.3 ps at SS (total -60.3 ps), +138.7 ps at    both levels'
-                       FF                                               ``6_final.v`` and
+top SLVT               1,266 of 10,151 cells, 12.5%                     same
+flat setup             +14.8 ps at SS (``in_valid`` to F0 slice 0 lane  both levels'
+                       0), +167.5 ps at FF, in func and shift           ``6_final.v`` and
                                                                         ``6_final.spef``
-flat exchange, func    -3.1 ps at SS, wrap register W into tile 0's     same
-                       exchange register
-flat hold              +27.4 ps at SS and +2.2 ps at FF in func         same
-flat clock spread      68.8 ps at SS (-36.2 to +32.6 ps about the       same
-                       mean) and 54.3 ps at FF over 3,258 port
+flat exchange          +59.8 ps at SS, W into tile 0's exchange         same
+                       register
+flat hold              +28.8 ps at SS and +7.9 ps at FF in func, +8.9   same
+                       ps at FF in shift
+flat clock spread      82.5 ps at SS and 56.3 ps at FF over 3,258 port  same
                        registers, against 30 ps
+clock spread           63.1 ps at SS and 37.8 ps at FF over the 66      catbird_vpc round
+                       groups of F0, O, free port registers and tiles,  eco2
+                       against 30 ps
 ====================== ================================================ ==================
 
-These figures are from ``make checks`` on the repair round eco2 (the scan
-shift simulation, ``check_targets.sh`` and ``flat_timing.sh``, whose reports
-are in ``build/flat_timing``). The first
-routed top had -392.5 ps of flat setup on the set broadcast and 128.3 ps of
-clock spread; the placement regions and the port balance removed most of
-both (``runs/catbird_vpc_regions.rst``, ``runs/catbird_vpc_eco.rst``). The
-flat script lists only paths across the tiles' edges, so the endpoint of its
-worst setup path is not in its report; the top's own worst endpoint at
-sign-off is ``in_valid`` to the enable of F0 gate 7 (-32.1 ps). The spread
-is set mostly inside the tiles: at SS their input registers arrive from
-636.4 to 697.1 ps and their output registers from 628.3 to 691.7 ps, against
-638.5 to 672.7 ps for F0 and 628.9 to 669.0 ps for O.
+These figures are from ``make checks`` on repair round eco2 of the run with
+the designed trunk (``runs/catbird_vpc_trunk.rst``). The previous run's eco2
+had -47.3 ps of flat setup on ``in_valid`` and -3.1 ps from W into tile 0,
+with a spread of 68.8 ps at SS. The flat spread is set mostly inside the
+tiles: at SS their input and output registers spread over about 87 ps, tile 0
+being the latest behind the longer west half of the trunk.
 

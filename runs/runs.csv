@@ -21,3 +21,8 @@ catbird_vpc_route_margin,final,18.4,0.0,-17.3,0,0,1402.5,11386,flow's final repo
 catbird_vpc_eco_dontuse,final,-100.5,-252.9,-1.4,0,0,1451.1,11880,flow's final report after the repair round; repair took HB1xp67 delay cells as repeaters since the round set no dont_use list; dropped
 catbird_vpc_eco,final,-11.9,-11.9,-1.7,0,0,1450.7,12028,sign-off (whole run): setup SS on in_valid to F0 gate 7; hold FF on a scan hop; port skew 29.0 ps; clock slew 31.6 ps TT; VDD 0.96% VSS 1.18%; 0 slew misses
 catbird_vpc_eco2,final,-32.1,-32.1,3.3,0,0,1453.4,12061,sign-off (whole run; SIGNOFF OPEN): setup SS on in_valid to F0 gate 7; port skew 27.5 ps; clock slew 32.2 ps TT; VDD 0.94% VSS 1.18%; 112.7 mW; 0 DRC
+catbird_vpc_trunk_cts_stock,cts,0.1,0.0,13.1,,,,,tree stage with lane gates and the stock tree; 2802 hold buffers; port balance worst 19.9 ps SS
+catbird_vpc_trunk_cts,cts,-1.0,-3.8,14.6,,,,,tree stage with lane gates and the designed trunk; 889 hold buffers; port balance worst 13.2 ps SS 15.5 ps FF
+catbird_vpc_trunk_base,final,16.4,0.0,9.6,0,0,1266.3,9699,flow's final report; sign-off timing group +46.2 ps SS hold -3.3 ps FF; parasitics failed on 74 trunk nets named as their buffers
+catbird_vpc_trunk_eco,final,9.6,0.0,-3.0,0,0,1277.7,9850,sign-off timing group: hold FF on one O scan hop; flat setup -6.2 ps feed_valid into tile 7; clock spread 51.0 ps SS
+catbird_vpc_trunk_eco2,final,32.6,0.0,3.4,0,0,1299.6,10151,sign-off whole run SIGNOFF PASS; port skew 45.0 ps SS of 45.2; clock slew 24.8 ps TT; VDD 0.77% VSS 1.18%; 111.6 mW; flat setup +14.8 hold +7.9; clock spread 63.1 ps SS fails the 30 ps aim

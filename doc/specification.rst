@@ -223,20 +223,27 @@ a trunk of BUFx12 buffers along the north band, halfway between the tiles and
 the core's north edge. From the clock pin at the middle of the north edge it
 halves the row at every level, with a repeater on any segment over 100 um, and
 ends in one tap above each tile's clock pin, so that every tap sees the same
-wire from the pin. Each tile's clock pin hangs on its tap. From each tap
+wire from the pin. The trunk's own nets, from the pin's first buffer to the
+taps and down the drops, are routed at twice the default width and spacing,
+so that their delay does not depend on their neighbours. Each tile's clock
+pin hangs on its tap. From each tap
 three branches leave: a chain of BUFx4 delay stages to the tile's six F0
 gates, a BUFx8 branch for the other north-band registers nearest that tile,
 and a BUFx12 drop down the channel east of the tile (the last tile's down the
 core's east edge), which clocks the tile's O gate and, through a BUFx8 at the
-channel's south end, the other south-band registers. A BUFx8 branch from the
-first tap feeds the register block and the set store at the west end. The
+channel's south end, the other south-band registers. The register block and
+the set store at the west end hang on a BUFx8 branch fed by a BUFx12 of its
+own beside the first tap, on that tap's input, so that tile 0's tap drives
+the same loads as every other tap. The net above taps 0 and 1 then carries
+one buffer input more than its siblings, about 1 ps at SS. The
 tree builder then builds local trees only on the branch nets and on the
 outputs of every clock gate except those of F0.
 
-The length of each F0 chain is chosen before the tree is built, by timing it
-with one stage and with two at the slow and fast corners, so that the F0
-registers meet the tile's clock pin plus the middle of the tile's insertion
-delay from its Liberty. Each F0 gate, sized up to ICGx3, is placed at the
+The length of each F0 chain, one stage or more, is chosen before the tree is
+built, by timing it with one stage and with two at the slow and fast corners,
+so that the F0 registers meet the tile's clock pin plus the middle of the
+tile's insertion delay from its Liberty; the tree stage stops if any chain
+is left more than 15 ps off at either corner. Each F0 gate, sized up to ICGx3, is placed at the
 centre of its eight registers and drives them without a tree. The SRAMs are
 taken off the clock before the trunk is built, and each is then fed by a
 buffer of its own from the nearest ungated register leaf. After the tree,
@@ -248,7 +255,13 @@ the mean arrival of the top's registers at the slow and fast corners, by a
 delay buffer ahead of it or, for a late gate, by moving the gate one level
 up the tree. These two steps remain because the trees below the O gates and
 the other gates, and the free port registers, can only be timed once the
-tree builder has built them. Port budgets count from that mean.
+tree builder has built them. The repair rounds on the routed top repeat the
+balance on the extraction by adding delay buffers or taking out those of an
+earlier balance, since a lifted gate's new wire has no extraction until it is
+routed. The one exception is the
+second round's lift of W's gate, ``feed_valid`` and ``out_valid`` while they
+are more than 15 ps late, which flat timing and sign-off's port skew judge
+after routing. Port budgets count from that mean.
 
 Resets
 ------
@@ -326,6 +339,13 @@ edge. Feeder, set and scan pins are on the north edge, code pins on the south
 edge in lane order, and ``xchg_in`` and ``xchg_out`` at matching heights on
 the west and east edges. The tile routes on M1 to M6 and has its supply pins
 on M6.
+
+The tile's timing views give each input pin a max_transition of 320 ps, the
+kit's own limit on every cell pin, because their setup, hold and insertion
+arcs are scalar and hold only near the slew at which the tile was closed.
+The top repairs the nets into the tiles to that limit, and sign-off judges
+the tile pins by it; flat timing across the hierarchy times the slew that
+remains below it.
 
 The top is derived from the tile's outline.
 

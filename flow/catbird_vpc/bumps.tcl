@@ -64,9 +64,9 @@ foreach net {VDD VSS} parity {0 1} {
     }
   }
   if {!$pads} {
-    utl::error FLW 960 "bumps: no $net strap on M9 under any pad"
+    utl::error FLW 1020 "bumps: no $net strap on M9 under any pad"
   }
   puts $out "$net = \[\n  [join $points ",\n  "]\n\]"
-  utl::info FLW 961 "bumps: $net fed at [llength $points] points under $pads pads"
+  utl::info FLW 1021 "bumps: $net fed at [llength $points] points under $pads pads"
 }
 close $out

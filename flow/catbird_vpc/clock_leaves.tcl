@@ -1,14 +1,7 @@
-# Clock leaves near their registers
-#
-# On the 5:1 die the tree builder left some leaf drivers far from their
-# registers: at the west end one buffer at x = 101 um drove 16 registers of
-# the register block and the set store at x = 15 to 29 um over 100 um of
-# wire, and its registers saw 219 ps of clock slew at the slow corner
-# (sign-off holds 60 ps at the typical corner; runs/catbird_vpc_cts.rst).
-# Each clock net that drives registers, at one of which the slow corner's
-# estimated clock slew exceeds slew_limit, gets one buffer at the centre of
-# each cluster of its registers no wider than leaf_span; the old driver then
-# drives those buffers.
+# The tree builder can leave a leaf driver 100 um from its registers at the
+# west end, where the slow corner's clock slew reached 219 ps. A net with a
+# register over slew_limit gets one buffer per cluster of registers no wider
+# than leaf_span, and its old driver drives those buffers.
 
 namespace eval ::clock_leaves {
   variable master BUFx8_ASAP7_75t_L

@@ -1,4 +1,5 @@
 source $::env(TOP_FLOW_DIR)/clock_prepare.tcl
+source $::env(TOP_FLOW_DIR)/port_skew.tcl
 
 namespace eval ::clock_trunk {
   variable trunk_master BUFx12_ASAP7_75t_L
@@ -8,7 +9,17 @@ namespace eval ::clock_trunk {
   variable span 100.0
   variable tiles {}
   variable chains {}
-  variable insertion {}
+  # the largest residue of the F0 fit at either corner: a BUFx4 stage is
+  # about 25 ps at SS and 14 ps at FF, so half a stage and the corners'
+  # offset can leave 20 ps
+  variable fit_limit 25e-12
+  # Trunk wires are routed at twice the spacing. On the first trunk run the
+  # repeater net west of the root, at default rules, came out at 20.1 fF
+  # against 10.6 fF for its twin east of it (same length and resistance),
+  # and the west half's taps were 20 ps late at SS. Twice the width as well
+  # left about 200 Rect Only violations on M4 and M5 after 53 iterations.
+  variable rule CLK_TRUNK_2S
+  variable ruled {}
 }
 
 proc ::clock_trunk::centre {iterm} {
@@ -27,11 +38,13 @@ proc ::clock_trunk::middle {iterms} {
   list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 
-# a buffer and its output net, both named name
+# a buffer named name and its output net, named name_net: a net named as an
+# instance makes the extraction's internal nodes read as that instance's
+# pins (STA-1652), and the net loses its resistance
 proc ::clock_trunk::buffer {master name input_net x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output_net [odb::dbNet_create $block $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
   $output_net setSigType CLOCK
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $output_net
@@ -47,6 +60,18 @@ proc ::clock_trunk::connect {iterms net} {
     }
     $iterm connect $net
   }
+}
+
+# the rule for the trunk's own wires, which the tree builder leaves alone
+proc ::clock_trunk::rule {net} {
+  variable rule
+  variable ruled
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule $rule] eq "NULL"} {
+    create_ndr -name $rule -spacing {*2}
+  }
+  assign_ndr -ndr $rule -net [$net getName]
+  lappend ruled [$net getName]
 }
 
 # The clk pin sits at the middle of the row, so halving the tiles at every
@@ -93,23 +118,19 @@ proc ::clock_trunk::add_stage {index} {
   dict set chains $index stages [linsert $stages end $name]
 }
 
-proc ::clock_trunk::read_insertion {} {
-  variable insertion
-  foreach corner {slow fast} {
-    set path [file join $::env(TILE_VIEWS_DIR) vpc_tile_$corner.lib]
-    set file [open $path]
-    set text [read $file]
-    close $file
-    set values {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-      # the first values after the timing type are its rise table, in ps
-      if {![regexp "timing_type : $kind;\[^0-9\]*values\\(\"(\[0-9.\]+)\"" $text -> value]} {
-        utl::error FLW 1014 "clock trunk: $path has no $kind rise value"
-      }
-      lappend values $value
-    }
-    dict set insertion $corner [expr {([lindex $values 0] + [lindex $values 1]) / 2.0 * 1e-12}]
-  }
+# the last delay stage of tile index's F0 chain out again
+proc ::clock_trunk::remove_stage {index} {
+  variable chains
+  set stages [dict get $chains $index stages]
+  set block [ord::get_db_block]
+  set buffer [$block findInst [lindex $stages end]]
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  connect [dict get $chains $index gates] $input_net
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+  dict set chains $index net $input_net
+  dict set chains $index stages [lrange $stages 0 end-1]
 }
 
 proc ::clock_trunk::arrival {pin_name} {
@@ -126,7 +147,6 @@ proc ::clock_trunk::arrival {pin_name} {
 proc ::clock_trunk::feeder_errors {} {
   variable tiles
   variable chains
-  variable insertion
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set errors {}
@@ -146,7 +166,7 @@ proc ::clock_trunk::feeder_errors {} {
     foreach corner {slow fast} {
       set values [dict get $times $corner]
       dict set errors $index $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values] \
-        - [dict get $tile_times $corner] - [dict get $insertion $corner]}]
+        - [dict get $tile_times $corner] - [dict get $::port_skew::insertion $corner]}]
     }
   }
   return $errors
@@ -189,6 +209,20 @@ set taps [::clock_trunk::branch clktrunk $clock_net [expr {([$port_box xMin] + [
   $tile_pins $trunk_y]
 foreach pin $tile_pins tap $taps {
   ::clock_trunk::connect [list $pin] $tap
+}
+# every trunk level from the pin's first buffer down to the taps
+set level $taps
+while {[llength $level]} {
+  set above {}
+  foreach net $level {
+    ::clock_trunk::rule $net
+    set input [[[$net getFirstOutput] getInst] findITerm A]
+    set parent [$input getNet]
+    if {[$parent getName] ne "clk" && [lsearch -exact $above $parent] < 0} {
+      lappend above $parent
+    }
+  }
+  set level $above
 }
 
 # Each load joins a branch of the nearest tile in its band: north of the
@@ -238,6 +272,7 @@ for {set index 0} {$index < 8} {incr index} {
   }
   set channel_x [expr {([$tile_box xMax] + $next) / 2}]
   set drop [::clock_trunk::buffer $::clock_trunk::trunk_master clkdrop$index $tap $channel_x $trunk_y]
+  ::clock_trunk::rule $drop
   if {![dict exists $groups output$index]} {
     utl::error FLW 1018 "clock trunk: no O gate below tile $index"
   }
@@ -251,12 +286,20 @@ for {set index 0} {$index < 8} {incr index} {
 }
 
 # The west branch feeds the register block and the set store from the
-# middle of their loads. post_cts.tcl hangs the SRAMs on its leaves.
+# middle of their loads. post_cts.tcl hangs the SRAMs on its leaves. Its
+# feed is a trunk buffer of its own beside tap 0, on that tap's input: hung
+# on the tap itself, its wire gave tile 0's pin 68 ps of slew at SS against
+# 36 to 42 ps at the other tiles, and tile 0 was the latest.
 if {![dict exists $groups west]} {
   utl::error FLW 1019 "clock trunk: no load at the west end"
 }
+set tap_buffer [[lindex $taps 0] getFirstOutput]
+lassign [[$tap_buffer getInst] getLocation] tap_x tap_y
+set west_feed [::clock_trunk::buffer $::clock_trunk::trunk_master clkwest \
+  [[[$tap_buffer getInst] findITerm A] getNet] $tap_x [expr {$tap_y - 1 * $micron}]]
+::clock_trunk::rule $west_feed
 lassign [::clock_trunk::middle [dict get $groups west]] x y
-set net [::clock_trunk::buffer $::clock_trunk::branch_master clkbranch_west [lindex $taps 0] $x $y]
+set net [::clock_trunk::buffer $::clock_trunk::branch_master clkbranch_west $west_feed $x $y]
 ::clock_trunk::connect [dict get $groups west] $net
 lappend branch_nets $net
 utl::info FLW 1011 "clock trunk: [llength $taps] taps, [llength $branch_nets] branches, [llength $loads] loads"
@@ -274,7 +317,7 @@ for {set index 0} {$index < 8} {incr index} {
     net [lindex $taps $index] stages {}]
   ::clock_trunk::add_stage $index
 }
-::clock_trunk::read_insertion
+::port_skew::read_insertion
 
 # The constraints are read as for a built tree, so that the clocks propagate
 # through the trunk. post_cts.tcl reads them again after the tree.
@@ -282,7 +325,8 @@ set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/constraints/catbird_vpc.sdc
 
 # Each chain is timed with one stage and with two. The difference is the
-# delay of a stage at each corner, from which the length is chosen.
+# delay of a stage at each corner, from which the length is chosen: one
+# stage (count -1) up to twelve.
 set first [::clock_trunk::feeder_errors]
 for {set index 0} {$index < 8} {incr index} {
   ::clock_trunk::add_stage $index
@@ -295,21 +339,33 @@ for {set index 0} {$index < 8} {incr index} {
   set fast_stage [expr {$fast - [dict get $first $index fast]}]
   set best 0
   set best_error [expr {max(abs($slow), abs($fast))}]
-  for {set count 1} {$count <= 10} {incr count} {
+  for {set count -1} {$count <= 10} {incr count} {
     set error [expr {max(abs($slow + $count * $slow_stage), abs($fast + $count * $fast_stage))}]
     if {$error < $best_error} {
       set best $count
       set best_error $error
     }
   }
+  if {$best < 0} {
+    ::clock_trunk::remove_stage $index
+  }
   for {set count 0} {$count < $best} {incr count} {
     ::clock_trunk::add_stage $index
   }
 }
+set misfits 0
 dict for {index errors} [::clock_trunk::feeder_errors] {
+  set slow [dict get $errors slow]
+  set fast [dict get $errors fast]
   utl::info FLW 1016 [format "clock trunk: tile %d, %d F0 stages, F0 registers %+.1f ps slow, %+.1f ps fast from the tile" \
-    $index [llength [dict get $::clock_trunk::chains $index stages]] \
-    [expr {[dict get $errors slow] * 1e12}] [expr {[dict get $errors fast] * 1e12}]]
+    $index [llength [dict get $::clock_trunk::chains $index stages]] [expr {$slow * 1e12}] [expr {$fast * 1e12}]]
+  if {max(abs($slow), abs($fast)) > $::clock_trunk::fit_limit} {
+    incr misfits
+  }
+}
+if {$misfits} {
+  utl::error FLW 1017 [format "clock trunk: %d F0 chains fit their tiles worse than %.0f ps" \
+    $misfits [expr {$::clock_trunk::fit_limit * 1e12}]]
 }
 
 # nets for the tree builder
@@ -325,4 +381,4 @@ foreach inst [$block getInsts] {
 lappend tree_nets pclk
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $tree_nets]]
-utl::info FLW 1012 "clock trunk: [llength $tree_nets] nets for the tree builder"
+utl::info FLW 1012 "clock trunk: [llength $tree_nets] nets for the tree builder, [llength $::clock_trunk::ruled] trunk nets at $::clock_trunk::rule"

@@ -1,14 +1,8 @@
-# F0 gates at the leaf
-#
-# in_valid enables the F0 gates along the north band within the 407 ps input
-# budget. With one gate a slice and the stock tree below it, a gate's clock
-# pin sat about 150 ps ahead of its 48 registers, and the enable path from
-# the pin at the middle of the north edge to the easternmost gate missed
-# setup by 32.1 ps at the slow corner (runs/catbird_vpc_eco.rst). F0 now has
-# one gate a lane, which the trunk leaves without a tree. Each gate is sized
-# for its eight registers and placed at their centre, so that its clock pin
-# comes within the gate's own delay of them; a tree buffer found below one
-# is taken out.
+# F0 has one gate a lane, left without a tree by the trunk. Each gate is
+# sized for its eight registers and placed at their centre, so that its clock
+# pin is within the gate's own delay of them and in_valid meets the input
+# budget at the far end of the row. A tree buffer found below a gate is
+# taken out.
 
 namespace eval ::feeder_gates {
   variable master ICGx3_ASAP7_75t_R

@@ -18,7 +18,7 @@ proc masters_of {name} {
 
 proc tile_index {inst} {
   if {![regexp {u_tile\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
-    utl::error FLW 941 "tile instance [$inst getName] has no index"
+    utl::error FLW 1028 "tile instance [$inst getName] has no index"
   }
   return $index
 }

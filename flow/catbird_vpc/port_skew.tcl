@@ -1,20 +1,8 @@
-# Port-register balance after the tree
-#
-# The stock tree puts the clock gates of F0 and O and the eight tiles on one
-# macro tree and balances them coarsely. On the first routed top the 48
-# registers behind each O gate sat within 3 ps of one another, but the gates'
-# groups spread from 61 ps before to 56 ps after the mean arrival of the
-# top's registers at the slow corner, and the tiles' registers sat 40 to
-# 85 ps ahead of it (runs/catbird_vpc_cts.rst). Sign-off holds every port
-# register within 45.2 ps of the mean, and the specification aims at 30 ps
-# between F0, O and the tiles' registers.
-#
-# Each round measures, at both corners, each group's mean arrival against
-# the mean of all the top's clk registers (as the constraints' at_mean_arrival
-# counts it). An early group gets one delay buffer ahead of its gate, its
-# free register or its tile's clock pin. A late gate is moved one level up
-# the tree, onto the input net of the buffer that drives it. A tile counts
-# at its clock pin plus the middle of its Liberty's insertion delay.
+# Each group (F0, O, each tile at its clock pin plus the middle of its
+# Liberty's insertion delay) is measured at both corners against the mean
+# arrival of every clk register, as the constraints' at_mean_arrival counts
+# it. An early group gets a delay buffer ahead of its gate, free register or
+# tile pin. A late gate moves one level up the tree.
 
 namespace eval ::port_skew {
   variable pad_master BUFx2_ASAP7_75t_R
@@ -181,6 +169,34 @@ proc ::port_skew::pad {iterm {y_offset 0}} {
   return $name
 }
 
+# the group's clock pin
+proc ::port_skew::clock_pin {kind object} {
+  $object findITerm [expr {$kind eq "tile" ? "clk" : "CLK"}]
+}
+
+# the pad of any balance that drives the pin, or ""
+# A repair round can take back the tree stage's pads, whose effect on the
+# routed top came out up to twice the estimate (tile 7 +38 ps at SS).
+proc ::port_skew::own_pad {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {pad_\d+$} [[$driver getInst] getName]]} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+# the pin back onto the pad's input net; the pad goes
+proc ::port_skew::unpad {iterm} {
+  set buffer [own_pad $iterm]
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $input_net
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+  return 1
+}
+
 # the gate onto the input net of the buffer that drives its clock
 proc ::port_skew::lift {gate} {
   set iterm [$gate findITerm CLK]
@@ -195,7 +211,8 @@ proc ::port_skew::lift {gate} {
     return 0
   }
   set parent [$input getNet]
-  if {[$parent getName] eq "clk"} {
+  # the trunk's own nets carry a rule and take no gates
+  if {[$parent getName] eq "clk" || [$parent getNonDefaultRule] ne "NULL"} {
     return 0
   }
   $iterm disconnect
@@ -244,7 +261,7 @@ proc ::port_skew::score {slow fast} {
 # The added buffers are named pad_prefix with a count, and their nets take
 # _clk after that. With estimation at 1 each measure estimates the parasitics
 # from placement, and at 0 it times with those already loaded, on which the
-# new nets count as unloaded wires.
+# new nets count as unloaded wires; it then makes no lifts.
 proc ::port_skew::balance {pad_prefix estimation} {
   variable groups
   variable rounds
@@ -285,9 +302,22 @@ proc ::port_skew::balance {pad_prefix estimation} {
       }
       set best none
       set best_score [expr {[score $slow $fast] - $gain_limit}]
+      # A lift hangs a gate on a net whose wire may run far from it. Timed
+      # without estimation that wire counts as unloaded, and in the second
+      # repair round of the first trunk run lifts timed so put F0 slice 2
+      # 44.8 ps late at SS once routed. Without estimation only pads are
+      # made, whose new net is a stub beside the pin.
       set moves pad
-      if {$kind eq "gate"} {
+      if {$kind eq "gate" && $estimate} {
         lappend moves lift
+      }
+      # A pad can overshoot: one ahead of a tile's pin gave 35 to 40 ps at SS
+      # against the 20 ps first guessed, and with no way back the balance
+      # ended with four tiles 35 to 40 ps late. A pad of this balance can go.
+      if {[own_pad [clock_pin $kind $object]] ne ""} {
+        lassign [dict get $effects $name pad] pad_slow pad_fast
+        dict set effects $name unpad [list [expr {-$pad_slow}] [expr {-$pad_fast}]]
+        lappend moves unpad
       }
       foreach move $moves {
         lassign [dict get $effects $name $move] step_slow step_fast
@@ -312,6 +342,10 @@ proc ::port_skew::balance {pad_prefix estimation} {
             continue
           }
           utl::info FLW 986 "port balance round $round: $name lifted one level"
+        }
+        unpad {
+          unpad [clock_pin $kind $object]
+          utl::info FLW 1029 "port balance round $round: a pad ahead of $name removed"
         }
         none {
           continue

@@ -1,12 +1,7 @@
-# Placement regions for the top's repeater registers
-#
-# The set broadcast and the wrap are one cycle a segment, and the
-# specification puts their registers midway along each segment. Left to
-# itself, global placement pulled the whole broadcast chain to the west end
-# beside the SRAMs (runs/catbird_vpc_route.rst: the second half register sat
-# at x = 130 um and drove tiles 4 to 7 over 590 um) and the wrap register
-# into the channel between tiles 4 and 5. Each group below is held to an
-# inclusive region, so other cells may share it.
+# Global placement pulls the broadcast chain to the SRAMs at the west end and
+# the wrap register into a channel. Each group is held midway along its
+# segment by an inclusive region, so other cells may share it.
+
 source [file join [file dirname [info script]] geometry.tcl]
 floorplan_geometry
 

@@ -96,7 +96,7 @@ foreach {chain clock} {16 clk 17 pclk} {
     }
   }
   if {$index < 0} {
-    utl::error FLW 950 "scan: chain $chain holds only flops that may not end it"
+    utl::error FLW 1023 "scan: chain $chain holds only flops that may not end it"
   }
   set keeper [lindex $order $index]
   set order [concat [lreplace $order $index $index] [list $keeper]]

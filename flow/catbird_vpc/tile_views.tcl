@@ -1,6 +1,6 @@
-# Timing view of the tile at one corner, and its abstract LEF, from the tile's
-# latest database. The make target runs one session a corner, because with
-# several corners loaded every view gets the slow clock-to-output.
+# one session a corner, because with several corners loaded every view gets
+# the slow clock-to-output
+
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

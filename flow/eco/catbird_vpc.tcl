@@ -1,12 +1,3 @@
-# Repair round on the routed top
-#
-# Reads the routed database of the variant it repairs, with its extracted
-# parasitics, repairs slew, capacitance, setup and hold there, and routes the
-# changed nets again. Cells that the round neither adds nor resizes are locked
-# in legalization, and the round fails if the others can't be placed around
-# them. Every net whose pins changed or moved loses its wires and is routed
-# anew. The result is this variant's 5_route.odb, from which the stock final
-# stage writes the database, the parasitics and the GDS.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_base.odb 5_route_base.sdc
 # the flow's own stages set the cells that repair may not use; so does this one
@@ -20,12 +11,12 @@ proc slack_line {label} {
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
     foreach side {max min} {
-      utl::info FLW 990 [format "eco %s: %s %s wns %.1f ps, tns %.1f ps" $label $corner $side \
+      utl::info FLW 1002 [format "eco %s: %s %s wns %.1f ps, tns %.1f ps" $label $corner $side \
         [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
         [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
     }
   }
-  utl::info FLW 991 "eco $label: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+  utl::info FLW 1003 "eco $label: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
 }
 
 proc snapshot {} {
@@ -149,11 +140,11 @@ foreach net [[ord::get_db_block] getNets] {
     incr touched
   }
 }
-utl::info FLW 992 "eco: $touched routed nets lose their wires"
+utl::info FLW 1004 "eco: $touched routed nets lose their wires"
 global_route -end_incremental
 slack_line "after global route"
 if {[env_var_exists_and_non_empty ECO_STOP_BEFORE_ROUTE]} {
-  utl::info FLW 993 "eco: stopped before detailed routing"
+  utl::info FLW 1005 "eco: stopped before detailed routing"
   exit
 }
 
@@ -173,7 +164,7 @@ foreach net [[ord::get_db_block] getNets] {
     incr cleared
   }
 }
-utl::info FLW 989 "eco: wires of all $cleared routed nets removed for detailed routing"
+utl::info FLW 1001 "eco: wires of all $cleared routed nets removed for detailed routing"
 
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
@@ -188,9 +179,9 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# A net named as an instance (the trunk's buffers and their nets share
-# names) makes the extraction's internal nodes read as that instance's pins
-# (STA-1652), and its wire resistance is lost. Such nets get a suffix.
+# A net named as an instance makes the extraction's internal nodes read as
+# that instance's pins (STA-1652), and its wire resistance is lost, so such
+# a net gets a suffix. The trunk of the first trunk run named its nets so.
 set renamed 0
 foreach net [[ord::get_db_block] getNets] {
   set name [$net getName]

@@ -1,9 +1,4 @@
-# Second repair round
-#
-# The first round repairs the base run on an extraction in which the trunk's
-# nets had lost their resistance, because they shared their buffers' names
-# (STA-1652). This round starts from the first round's extraction, with the
-# nets renamed, and aims 15 ps over zero.
+# from the first round's extraction, 15 ps over zero
 set ::env(SETUP_SLACK_MARGIN) 15
 
 namespace eval ::eco_round {

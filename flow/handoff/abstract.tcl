@@ -1,5 +1,3 @@
-# Abstract of the top for the chip
-#
 # Written here rather than by write_abstract_lef, which obstructs each used
 # layer only up to the outermost shape (1.08 um short of the east edge) and
 # also obstructs M8 and M9 over the power pins. This one obstructs M1 to M7
@@ -78,7 +76,7 @@ foreach net [$block getNets] {
       }
     }
     if {![llength $straps]} {
-      utl::error FLW 970 "[$net getName] has no straps on $layer"
+      utl::error FLW 1022 "[$net getName] has no straps on $layer"
     }
     puts $lef "      LAYER $layer ;"
     foreach strap $straps {

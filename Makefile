@@ -25,8 +25,10 @@ ci:
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff signoff-tile signoff-top
-signoff: signoff-tile signoff-top checks
-	$(PROJECT_DIR)/tb/reset_x/run.sh
+# Every check runs after a failing one, and the target fails at the end.
+signoff: signoff-tile signoff-top
+	status=0; $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile -k checks || status=1; \
+	  $(PROJECT_DIR)/tb/reset_x/run.sh || status=1; exit $$status
 
 signoff-tile: tile-final tile-views
 	signoff run signoff/vpc_tile.toml -j $(SIGNOFF_CORES)

@@ -92,6 +92,13 @@ def main():
     for path in missing:
         print(f"{args.stage}: output {path} is missing")
 
+    # make -n runs recipes that call $(MAKE), this one among them, and the
+    # stage below would only be listed, so the stamp is left alone
+    make_flags = os.environ.get("MAKEFLAGS", "").split()
+    if make_flags and not make_flags[0].startswith("-") and "n" in make_flags[0]:
+        print(f"{args.stage}: dry run, stamp kept")
+        return subprocess.run(command).returncode
+
     if os.path.exists(args.stamp):
         os.remove(args.stamp)
     result = subprocess.run(command)

@@ -197,6 +197,69 @@ proc ::port_skew::unpad {iterm} {
   return 1
 }
 
+# rising clock arrival at a pin, {slow fast}
+proc ::port_skew::pin_arrival {name} {
+  set pin [lindex [get_pins $name] 0]
+  if {$pin eq ""} {
+    utl::error FLW 1032 "port balance: no pin $name"
+  }
+  set at [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  list [dict get $at clk slow] [dict get $at clk fast]
+}
+
+# delay from the input of a group's pad to the group's clock pin, {slow fast}
+proc ::port_skew::pad_delay {kind object} {
+  set iterm [clock_pin $kind $object]
+  set buffer [own_pad $iterm]
+  lassign [pin_arrival "[$object getName]/[[$iterm getMTerm] getName]"] pin_slow pin_fast
+  lassign [pin_arrival "[$buffer getName]/A"] pad_slow pad_fast
+  list [expr {$pin_slow - $pad_slow}] [expr {$pin_fast - $pad_fast}]
+}
+
+# On the routed top a pad's delay is measured rather than guessed: the
+# default of 20 ps at SS came out 23 to 40 ps, so that taking a pad back
+# from a group 15 ps late left it 19 ps early. A group's own pad gives its
+# effect, and a group without one takes the mean of the pads ahead of its
+# kind of group.
+proc ::port_skew::measured_pads {effects_name} {
+  variable groups
+  upvar $effects_name effects
+  set by_kind {}
+  foreach group $groups {
+    lassign $group name kind object pins
+    if {[own_pad [clock_pin $kind $object]] eq ""} {
+      continue
+    }
+    set delay [pad_delay $kind $object]
+    dict set effects $name pad $delay
+    dict lappend by_kind $kind $delay
+  }
+  dict for {kind delays} $by_kind {
+    set slow [tcl::mathop::+ {*}[lmap delay $delays {lindex $delay 0}]]
+    set fast [tcl::mathop::+ {*}[lmap delay $delays {lindex $delay 1}]]
+    set mean [list [expr {$slow / [llength $delays]}] [expr {$fast / [llength $delays]}]]
+    utl::info FLW 1033 [format "port balance: %d pads ahead of %s groups, mean delay %.1f ps slow, %.1f ps fast" \
+      [llength $delays] $kind [expr {[lindex $mean 0] * 1e12}] [expr {[lindex $mean 1] * 1e12}]]
+    foreach group $groups {
+      lassign $group name group_kind object pins
+      if {$group_kind eq $kind && [own_pad [clock_pin $kind $object]] eq ""} {
+        dict set effects $name pad $mean
+      }
+    }
+  }
+}
+
+# the middle of the groups' range at each corner, {slow fast}
+proc ::port_skew::middle {errors} {
+  variable groups
+  set middle {}
+  foreach corner {slow fast} {
+    set values [lmap group $groups {dict get $errors $corner [lindex $group 0]}]
+    lappend middle [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+  }
+  return $middle
+}
+
 # the gate onto the input net of the buffer that drives its clock
 proc ::port_skew::lift {gate} {
   set iterm [$gate findITerm CLK]
@@ -247,6 +310,12 @@ proc ::port_skew::report {round errors} {
   utl::info FLW 984 [format "port balance round %d: means %.1f and %.1f ps, worst %.1f ps slow, %.1f ps fast" \
     $round [expr {[dict get $errors slow mean] * 1e12}] [expr {[dict get $errors fast mean] * 1e12}] \
     [expr {$worst_slow * 1e12}] [expr {$worst_fast * 1e12}]]
+  set spreads {}
+  foreach corner {slow fast} {
+    set values [lmap group $groups {dict get $errors $corner [lindex $group 0]}]
+    lappend spreads [expr {([tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]) * 1e12}]
+  }
+  utl::info FLW 1034 [format "port balance round %d: spread %.1f ps slow, %.1f ps fast" $round {*}$spreads]
 }
 
 proc ::port_skew::score {slow fast} {
@@ -262,14 +331,14 @@ proc ::port_skew::score {slow fast} {
 # _clk after that. With estimation at 1 each measure estimates the parasitics
 # from placement, and at 0 it times with those already loaded, on which the
 # new nets count as unloaded wires; it then makes no lifts.
-proc ::port_skew::balance {pad_prefix estimation} {
+proc ::port_skew::balance {pad_prefix estimation {measured 0}} {
   variable groups
   variable rounds
   variable prefix
   variable estimate
   variable count
-  if {$pad_prefix eq "" || $estimation ni {0 1}} {
-    utl::error FLW 989 "port balance: give a buffer prefix and 0 or 1, not '$pad_prefix' '$estimation'"
+  if {$pad_prefix eq "" || $estimation ni {0 1} || $measured ni {0 1} || ($measured && $estimation)} {
+    utl::error FLW 989 "port balance: give a buffer prefix, estimation 0 or 1 and measured 0 or 1 (measured only without estimation), not '$pad_prefix' '$estimation' '$measured'"
   }
   set prefix $pad_prefix
   set estimate $estimation
@@ -285,10 +354,22 @@ proc ::port_skew::balance {pad_prefix estimation} {
     dict set effects $name pad {20e-12 11e-12}
     dict set effects $name lift {-25e-12 -13e-12}
   }
+  if {$measured} {
+    measure
+    measured_pads effects
+  }
   set changed 0
   for {set round 0} {$round < $rounds} {incr round} {
     set errors [measure]
     report $round $errors
+
+    # With measured pads the groups' spread is the aim, so each group is
+    # judged against the middle of their range rather than the mean.
+    set centre_slow 0
+    set centre_fast 0
+    if {$measured} {
+      lassign [middle $errors] centre_slow centre_fast
+    }
     set changed 0
     foreach group $groups {
       lassign $group name kind object pins
@@ -301,7 +382,7 @@ proc ::port_skew::balance {pad_prefix estimation} {
         dict unset last $name
       }
       set best none
-      set best_score [expr {[score $slow $fast] - $gain_limit}]
+      set best_score [expr {[score [expr {$slow - $centre_slow}] [expr {$fast - $centre_fast}]] - $gain_limit}]
       # A lift hangs a gate on a net whose wire may run far from it. Timed
       # without estimation that wire counts as unloaded, and in the second
       # repair round of the first trunk run lifts timed so put F0 slice 2
@@ -321,7 +402,7 @@ proc ::port_skew::balance {pad_prefix estimation} {
       }
       foreach move $moves {
         lassign [dict get $effects $name $move] step_slow step_fast
-        set predicted [score [expr {$slow + $step_slow}] [expr {$fast + $step_fast}]]
+        set predicted [score [expr {$slow + $step_slow - $centre_slow}] [expr {$fast + $step_fast - $centre_fast}]]
         if {$predicted < $best_score} {
           set best $move
           set best_score $predicted

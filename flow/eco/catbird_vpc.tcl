@@ -50,7 +50,8 @@ global_route -start_incremental
 # the mean-arrival procedures that the constraints source
 source /opt/signoff/sdc.tcl
 source $::env(TOP_FLOW_DIR)/port_skew.tcl
-::port_skew::balance $::env(FLOW_VARIANT)pad_ 0
+set measured [expr {[info exists ::eco_round::measured_pads] && $::eco_round::measured_pads}]
+::port_skew::balance $::env(FLOW_VARIANT)pad_ 0 $measured
 slack_line balanced
 
 repair_design_helper

@@ -10,6 +10,12 @@ namespace eval ::eco_round {
   }
   variable late_limit 15e-12
   variable lifts 3
+
+  # With the first guess of a pad's delay (20 ps at SS) the balance of this
+  # round took back pads worth 23 to 37 ps from groups 11 to 16 ps late, and
+  # the spread came out 33.8 ps at SS against 30.8 ps before it. This round
+  # times the pads that it may take back or copy.
+  variable measured_pads 1
 }
 
 # the mean arrival of the registers less that of every clk register

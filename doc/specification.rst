@@ -258,7 +258,9 @@ the other gates, and the free port registers, can only be timed once the
 tree builder has built them. The repair rounds on the routed top repeat the
 balance on the extraction by adding delay buffers or taking out those of an
 earlier balance, since a lifted gate's new wire has no extraction until it is
-routed. The one exception is the
+routed. The second round times each existing pad on the extraction instead of
+guessing its delay, and judges each group against the middle of the groups'
+range, because its aim is the 30 ps spread. The one exception is the
 second round's lift of W's gate, ``feed_valid`` and ``out_valid`` while they
 are more than 15 ps late, which flat timing and sign-off's port skew judge
 after routing. Port budgets count from that mean.

@@ -39,16 +39,17 @@ top-tile-ports:
 	  yosys -q -c $(TOP_FLOW)/tile_ports.tcl
 
 # tile views
-# Once the tile is routed, the top reads the views that the tile's flow writes
-# from its final database. Until then it takes an abstract of the tile's
-# database after the tree, else after placement, written here one corner a
-# session, with the typical view for the power and drop analysis.
-ifneq ($(wildcard $(TILE_VIEWS)/vpc_tile.lef),)
+# The top is built against the views that the tile's flow writes from its
+# routed database, so the tile is built first. TOP_EARLY_VIEWS=1 takes an
+# abstract of the tile's database after the tree, else after placement, for
+# work on the top before the tile is routed. The choice is made when make
+# reads this file, so it must not depend on what the build folder holds: in
+# an empty folder that sent the whole top onto the early views.
+ifneq ($(TOP_EARLY_VIEWS),1)
 TOP_VIEWS = $(TILE_VIEWS)
 
 .PHONY: top-tile-views
-top-tile-views:
-	@echo "top-tile-views: the routed tile's views in $(TILE_VIEWS)"
+top-tile-views: tile-views
 else
 TOP_VIEWS = $(TOP_WORK)/views
 TILE_VIEW_SOURCE ?= $(basename $(notdir $(firstword $(wildcard \

@@ -130,7 +130,7 @@ Verilator, Icarus Verilog, KLayout and Python 3. Sign-off is the installed
 | `make ci` | bench, mutants and early sign-off at both levels, the tile to global placement, the top's synthesis, the reset simulation |
 | `make tile-final` | the tile from RTL to routed database and GDS |
 | `make tile-views` | the tile's LEF and Liberty (SS, TT, FF) for the top |
-| `make top-final` | the top from RTL to routed database and GDS (variant `base`) |
+| `make top-final` | the top from RTL to routed database and GDS (variant `base`), after the tile and its views; `TOP_EARLY_VIEWS=1` places the top against an abstract of the tile after its tree instead |
 | `make top-eco-final`, `make top-eco2-final` | the two repair rounds on the routed top, each with its final database, parasitics and GDS (sign-off reads eco2) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL`: GDS, abstract LEF, netlist, SPEF, per-mode constraints, Liberty (top at SS and FF, tile at SS, TT and FF), scan chains and a source record |
 | `make top-pictures` | the pictures of the top after the tree and of the last round, in the reports folders |

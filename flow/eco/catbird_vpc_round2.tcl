@@ -16,6 +16,10 @@ namespace eval ::eco_round {
   # the spread came out 33.8 ps at SS against 30.8 ps before it. This round
   # times the pads that it may take back or copy.
   variable measured_pads 1
+
+  # Vt variants of the balance's pad, slowest first
+  variable pad_masters {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+  variable trim_steps 30
 }
 
 # the mean arrival of the registers less that of every clk register
@@ -66,9 +70,90 @@ proc ::eco_round::repair {} {
   }
 
   # an earlier launch can take hold slack from what these registers drive
-  if {$moved} {
+  if {[trim] || $moved} {
     repair_timing_helper -hold -max_buffer_percent 60
   }
+}
+
+# the groups' spread, earliest and latest group at each corner
+proc ::eco_round::extremes {errors} {
+  set result {}
+  foreach corner {slow fast} {
+    set low {}
+    set high {}
+    foreach group $::port_skew::groups {
+      set name [lindex $group 0]
+      set value [dict get $errors $corner $name]
+      if {![llength $low] || $value < [lindex $low 1]} {
+        set low [list $name $value]
+      }
+      if {![llength $high] || $value > [lindex $high 1]} {
+        set high [list $name $value]
+      }
+    }
+    dict set result $corner [list [expr {[lindex $high 1] - [lindex $low 1]}] [lindex $low 0] [lindex $high 0]]
+  }
+  return $result
+}
+
+proc ::eco_round::spread {errors} {
+  set extremes [extremes $errors]
+  expr {max([lindex [dict get $extremes slow] 0], [lindex [dict get $extremes fast] 0])}
+}
+
+# The balance's steps are whole pads, 23 to 37 ps at SS, which leave the
+# spread near 30 ps. A pad's Vt variant has the same footprint and pins, so
+# a swap keeps every routed wire and is timed exactly on the extraction. The
+# latest group's pad goes to a faster variant, or the earliest group's to a
+# slower one, while that narrows the larger of the two corners' spreads.
+proc ::eco_round::trim {} {
+  variable pad_masters
+  variable trim_steps
+  set swaps 0
+  set errors [::port_skew::measure]
+  set spread [spread $errors]
+  for {set step 0} {$step < $trim_steps} {incr step} {
+    set candidates {}
+    dict for {corner extreme} [extremes $errors] {
+      lassign $extreme corner_spread low high
+      lappend candidates [list $high 1] [list $low -1]
+    }
+    set improved 0
+    foreach candidate [lsort -unique $candidates] {
+      lassign $candidate name direction
+      lassign [lsearch -exact -inline -index 0 $::port_skew::groups $name] name kind object pins
+      set pad [::port_skew::own_pad [::port_skew::clock_pin $kind $object]]
+      if {$pad eq ""} {
+        continue
+      }
+      set old [[$pad getMaster] getName]
+      set index [lsearch -exact $pad_masters $old]
+      if {$index < 0 || $index + $direction < 0 || $index + $direction >= [llength $pad_masters]} {
+        continue
+      }
+      set new [lindex $pad_masters [expr {$index + $direction}]]
+      replace_cell [$pad getName] $new
+      set trial [::port_skew::measure]
+      set trial_spread [spread $trial]
+      if {$trial_spread < $spread - 0.5e-12} {
+        utl::info FLW 1035 [format "trim: pad %s ahead of %s from %s to %s, spread %.1f to %.1f ps" \
+          [$pad getName] $name $old $new [expr {$spread * 1e12}] [expr {$trial_spread * 1e12}]]
+        set errors $trial
+        set spread $trial_spread
+        set improved 1
+        incr swaps
+        break
+      }
+      replace_cell [$pad getName] $old
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  set extremes [extremes [::port_skew::measure]]
+  utl::info FLW 1036 [format "trim: %d pads swapped, spread %.1f ps slow, %.1f ps fast" $swaps \
+    [expr {[lindex [dict get $extremes slow] 0] * 1e12}] [expr {[lindex [dict get $extremes fast] 0] * 1e12}]]
+  return $swaps
 }
 
 source [file join [file dirname [info script]] catbird_vpc.tcl]

@@ -260,7 +260,11 @@ balance on the extraction by adding delay buffers or taking out those of an
 earlier balance, since a lifted gate's new wire has no extraction until it is
 routed. The second round times each existing pad on the extraction instead of
 guessing its delay, and judges each group against the middle of the groups'
-range, because its aim is the 30 ps spread. The one exception is the
+range, because its aim is the 30 ps spread. It then trims the spread by
+swapping the pad of the latest group for a faster Vt variant, or that of the
+earliest for a slower one, while the larger of the two corners' spreads
+narrows. The variants differ only in their implant layers, so a swapped pad
+keeps its place and its nets keep their wires. The one exception is the
 second round's lift of W's gate, ``feed_valid`` and ``out_valid`` while they
 are more than 15 ps late, which flat timing and sign-off's port skew judge
 after routing. Port budgets count from that mean.

@@ -71,6 +71,24 @@ if {[info procs ::eco_round::repair] ne ""} {
 # gives a destroyed instance's handle to the next instance created, and a
 # lock on that or on a resized cell leaves it overlapping where it stands.
 lassign $before cells nets
+
+# A pad swapped for a Vt variant keeps its footprint and pins, so it counts
+# as unchanged: it stays locked and its nets keep their wires.
+if {[info exists ::eco_round::swapped]} {
+  set kept_pads 0
+  foreach name [lsort -unique $::eco_round::swapped] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || ![dict exists $cells $name]} {
+      continue
+    }
+    lassign [dict get $cells $name] master location orient
+    if {[$inst getLocation] eq $location && [$inst getOrient] eq $orient} {
+      dict set cells $name [list [[$inst getMaster] getName] $location $orient]
+      incr kept_pads
+    }
+  }
+  utl::info FLW 1037 "eco: $kept_pads pads swapped for a Vt variant keep their wires"
+}
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]

@@ -20,6 +20,7 @@ namespace eval ::eco_round {
   # Vt variants of the balance's pad, slowest first
   variable pad_masters {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
   variable trim_steps 30
+  variable swapped {}
 }
 
 # the mean arrival of the registers less that of every clk register
@@ -102,13 +103,14 @@ proc ::eco_round::spread {errors} {
 }
 
 # The balance's steps are whole pads, 23 to 37 ps at SS, which leave the
-# spread near 30 ps. A pad's Vt variant has the same footprint and pins, so
-# a swap keeps every routed wire and is timed exactly on the extraction. The
+# spread near 30 ps. A pad's Vt variant differs only in its implant layers,
+# so a swap keeps every routed wire and is timed exactly on the extraction. The
 # latest group's pad goes to a faster variant, or the earliest group's to a
 # slower one, while that narrows the larger of the two corners' spreads.
 proc ::eco_round::trim {} {
   variable pad_masters
   variable trim_steps
+  variable swapped
   set swaps 0
   set errors [::port_skew::measure]
   set spread [spread $errors]
@@ -142,6 +144,7 @@ proc ::eco_round::trim {} {
         set spread $trial_spread
         set improved 1
         incr swaps
+        lappend swapped [$pad getName]
         break
       }
       replace_cell [$pad getName] $old

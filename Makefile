@@ -22,7 +22,10 @@ ci:
 
 # sign-off of every level
 # The tile is signed off first, because the top's levels check reads its run.
+# After a change that moves a level's figures, SIGNOFF_RECORD=--record writes
+# them to runs/signoff.csv, which the record check compares with later.
 SIGNOFF_CORES ?= 8
+SIGNOFF_RECORD ?=
 
 .PHONY: signoff signoff-tile signoff-top
 # Every check runs after a failing one, and the target fails at the end.
@@ -31,7 +34,7 @@ signoff: signoff-tile signoff-top
 	  $(PROJECT_DIR)/tb/reset_x/run.sh || status=1; exit $$status
 
 signoff-tile: tile-final tile-views
-	signoff run signoff/vpc_tile.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/vpc_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 signoff-top: signoff-tile handoff
-	signoff run signoff/catbird_vpc.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/catbird_vpc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)

@@ -158,11 +158,13 @@ top-bumps: top-floorplan
 # writes the database, parasitics and GDS. Round eco repairs the base run;
 # round eco2 repairs eco with a setup margin of 15 ps, because eco's
 # in_valid path came out 11.9 ps short at sign-off after its routing
-# (runs/catbird_vpc_eco.rst). Sign-off, the checks and the hand-off read the
-# last round.
+# (runs/catbird_vpc_eco.rst). Round eco3 only swaps the drivers of tile inputs
+# over the views' slew limit on eco2's extraction, and keeps every wire.
+# Sign-off, the checks and the hand-off read the last round.
 TOP_ECO_SCRIPT = $(PROJECT_DIR)/flow/eco/catbird_vpc.tcl
 TOP_ECO2_SCRIPT = $(PROJECT_DIR)/flow/eco/catbird_vpc_round2.tcl
-TOP_FINAL_VARIANT = eco2
+TOP_ECO3_SCRIPT = $(PROJECT_DIR)/flow/eco/catbird_vpc_slew.tcl
+TOP_FINAL_VARIANT = eco3
 TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/catbird_vpc/$(TOP_FINAL_VARIANT)
 
 # $(1) the round's variant, $(2) the variant it repairs, $(3) the target that
@@ -208,6 +210,7 @@ endef
 
 $(eval $(call eco_round,eco,base,top-final,$(TOP_ECO_SCRIPT)))
 $(eval $(call eco_round,eco2,eco,top-eco-final,$(TOP_ECO2_SCRIPT)))
+$(eval $(call eco_round,eco3,eco2,top-eco2-final,$(TOP_ECO3_SCRIPT)))
 
 # pictures
 # Boxes of the placed top with its trunk, and of the last round's database,

@@ -3,10 +3,10 @@ design = "design.json"
 
 [vars]
 stage = "6_final"
-variant = "eco2"
+variant = "eco3"
 tile_stage = "6_final"
 
-# The layout is the last repair round's (variant eco2) on the routed base run.
+# The layout is the last repair round's (variant eco3) on the routed base run.
 [files]
 synth = "build/catbird_vpc/results/asap7/catbird_vpc/base/1_2_yosys.v"
 odb = "build/catbird_vpc/results/asap7/catbird_vpc/$variant/$stage.odb"

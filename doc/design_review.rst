@@ -15,7 +15,9 @@ reviewed in the same way once it was built, with the tree-stage and global
 route databases of its first run at hand, and its findings are T1 to T6.
 T7 was found at sign-off. The second and third attempts at the trunk were
 reviewed from the requirements and the changed specification, and their
-findings are C1 to C7 (``runs/catbird_vpc_trunk_attempts.rst``).
+findings are C1 to C7 (``runs/catbird_vpc_trunk_attempts.rst``). C8 and C9
+were found by runs: C8 by a trial of the second repair round, C9 at sign-off
+of the whole sign-off run.
 
 ======= ======================================== ======== ============================================ ============================================= ===============
 Finding Failing case                             Severity Fix                                          Covered by                                    Status
@@ -79,7 +81,7 @@ G4      Six processes on six gated clocks wrote  minor    Each lane has its own 
         flops after feed_samples
 G5      Comments still described one gate a      minor    Comments corrected.                          reading                                       done
         slice and sixteen gates of F0 and O
-T1      Tile inputs take slews that the tile's   serious  Write a max_transition at the slew the tile  flat timing; a slew check of the tile pins     open; 320 ps in the views tried in attempt two, not in release 1.0 (C1)
+T1      Tile inputs take slews that the tile's   serious  Write a max_transition at the slew the tile  flat timing; a slew check of the tile pins     passes at sign-off of the whole sign-off run: 0 tile inputs over 320 ps, worst 311.3 ps at SS after round eco3 (C9)
         view ignores: it has no max_transition            was closed with on every input of the tile's
         and scalar setup arcs. On the base run            views, so that the top's repair buffers
         1,297 of 2,104 tile input pins were over          those nets. Not done: the views are inputs
@@ -90,16 +92,16 @@ T2      W's gate hangs behind tile 4's south     medium   The second repair roun
         branch and two tree levels, about 50 ps           it is more than 15 ps late (and feed_valid   tile 0
         after the mean at the tree stage, and W           and out_valid likewise).
         launches into tile 0 across the row
-T3      Tile 0's tap also drives the west        medium   Give the west branch a BUFx12 of its own at  check-clock on the routed top (tile 0 against  open; built in attempts two and three, not in release 1.0
+T3      Tile 0's tap also drives the west        medium   Give the west branch a BUFx12 of its own at  check-clock on the routed top (tile 0 against  fixed; check-clock on the whole sign-off run 27.1 ps at SS, tiles within 7.1 ps
         branch, so its clock pin sees 68 ps of            the tap. Not done in this run.               the others)
         slew at SS against 36 to 42 ps at the
         others, and the tile's insertion grows
         by 17 ps there
-T4      The balance is judged on placement       medium   Each repair round runs the balance again on  check-clock on the last round                 fails the aim
+T4      The balance is judged on placement       medium   Each repair round runs the balance again on  check-clock on the last round                 passes the aim in the whole sign-off run (27.1 ps at SS)
         estimates with M5 clock wires, while the          the extraction.
         router puts the trunk on M6 and the
         drops on M7
-T5      The F0 chain fit never chooses one       minor    Allow one stage and stop with an error when  tree stage with the tile's views shifted by    open; built in attempts two and three, not in release 1.0
+T5      The F0 chain fit never chooses one       minor    Allow one stage and stop with an error when  tree stage with the tile's views shifted by    fixed in the whole sign-off run
         stage, reports its residue only as a              the fit is over 15 ps off. Not done.         90 ps
         note, and the leaf mend then buffers the
         fitted chains (58 to 81 ps)
@@ -111,26 +113,26 @@ T7      The trunk names each buffer and its net  serious  The repair round renam
         nodes read as the buffer's pins                   should name its nets apart.
         (STA-1652) and 74 nets lost their
         parasitics at sign-off
-C1      The views' 320 ps input limit is the     medium   Flat timing is the guard for those nets; a   flat timing; slew histogram of the tile pins  open
+C1      The views' 320 ps input limit is the     medium   Flat timing is the guard for those nets; a   flat timing; slew histogram of the tile pins  open; flat setup -24.5 ps at SS into tile 0's window at 191 ps of slew, which the top's sign-off passes
         kit's table limit, not the slew at which          limit from the tile's own slack loss against
         the tile was closed (about 20 ps), so             input slew is not derived.
         nets between 200 and 320 ps (942 of
         2,104 on the first trunk run) stay and
         the scalar setup arcs are up to about 50
         ps optimistic
-C2      A 15 ps F0 fit limit stops the tree      medium   Limit of 25 ps (attempt three).              tree stage of attempt three (FLW-1016)        fixed on branch trunk-trials, not in release 1.0
+C2      A 15 ps F0 fit limit stops the tree      medium   Limit of 25 ps (attempt three).              tree stage of attempt three (FLW-1016)        fixed in the whole sign-off run (tree stage FLW-1016)
         stage for 2 ps of drift: a BUFx4 stage
         is 24.7 ps at SS and 14.3 ps at FF, and
         tile 6 fitted at -8.5 and -13.0 ps
-C3      A rule of twice the width on every layer serious  Twice the spacing only (attempt three).      detailed route of attempt two: 195 violations fixed on branch trunk-trials, not in release 1.0
+C3      A rule of twice the width on every layer serious  Twice the spacing only (attempt three).      detailed route of attempt two: 195 violations fixed; the whole sign-off run routed clean (7 iterations in round eco2)
         gives the trunk's pin escapes and M4 to                                                        after 53 iterations, all on trunk nets
         M6 jogs shapes the rules take only as
         rectangles
-C4      The second repair round still lifts W's  minor    The specification names these lifts as the   flat timing W into tile 0; sign-off port skew open
+C4      The second repair round still lifts W's  minor    The specification names these lifts as the   flat timing W into tile 0; sign-off port skew open; no lift was made in the whole sign-off run, W into tile 0 +115.3 ps flat
         gate, feed_valid and out_valid on the             exception, judged after routing by flat
         extraction, where the new wire counts as          timing and port skew.
         unloaded
-C5      A lift can climb onto a trunk net,       minor    No lift onto a net with a rule (attempt      tree stage of attempt three                   fixed on branch trunk-trials, not in release 1.0
+C5      A lift can climb onto a trunk net,       minor    No lift onto a net with a rule (attempt      tree stage of attempt three                   fixed in the whole sign-off run
         putting a gate on the tap that also               three).
         clocks a tile
 C6      The west branch's own buffer loads the   minor    Accepted and stated.                         check-clock on a routed top                   open
@@ -141,4 +143,13 @@ C7      Hold buffers at the tree stage rose from medium   Cause not found; the s
         (attempt three) with as many failing
         endpoints, the worst -111 ps at an F0
         lane's scan input
+C8      The second repair round's balance took   medium   The round times each existing pad on the     check-clock on the last round of the whole    fixed; check-clock 27.1 ps at SS and 21.0 ps at FF on round eco3
+        back pads by their guessed delay (20 ps           extraction, judges groups against the middle sign-off run
+        at SS) from groups 11 to 16 ps late; the          of their range, and trims the spread by Vt
+        pads were worth 23 to 37 ps, and the              swaps of pads, which keep their wires.
+        spread went from 30.8 to 33.8 ps at SS
+C9      A repair round times the nets that it    medium   Round eco3 times the tile inputs on the last  sign-off electrical on round eco3             fixed; sign-off electrical passes on round eco3 (311.3 ps)
+        makes as unloaded wires, so a repeater            extraction and swaps the driver of any input
+        net into tile 0 (xchg_in[4]) came out             over 304 ps for a faster Vt variant.
+        at 330.3 ps against the views' 320 ps
 ======= ======================================== ======== ============================================ ============================================= ===============

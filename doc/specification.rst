@@ -49,10 +49,10 @@ synthesis came nearest the estimate of 26,000 cells a tile (24,617 cells at 2
 and 31,385 at 3, with scan flops). The RTL builds at both values.
 
 The top's own logic was planned at about 11,000 cells. With its function
-complete it synthesizes to 5,853 cells, and 12,061 are placed once the tree,
-repair and hold buffers are added (top run of repair round eco2). The planned
-size is corrected to the measured one; the logic is neither padded nor cut to
-meet the estimate.
+complete it synthesizes to 5,853 cells, and 11,356 are placed once the tree,
+repair and hold buffers are added (repair round eco3 of the whole sign-off
+run). The planned size is corrected to the measured one; the logic is neither
+padded nor cut to meet the estimate.
 
 Set ownership at a swap
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -264,7 +264,10 @@ range, because its aim is the 30 ps spread. It then trims the spread by
 swapping the pad of the latest group for a faster Vt variant, or that of the
 earliest for a slower one, while the larger of the two corners' spreads
 narrows. The variants differ only in their implant layers, so a swapped pad
-keeps its place and its nets keep their wires. The one exception is the
+keeps its place and its nets keep their wires. A last round times the tile
+inputs on the second round's extraction and gives the driver of any input
+over 304 ps (the views' limit less 5%) a faster Vt variant, because the
+rounds time the nets that they make as unloaded wires. The one exception is the
 second round's lift of W's gate, ``feed_valid`` and ``out_valid`` while they
 are more than 15 ps late, which flat timing and sign-off's port skew judge
 after routing. Port budgets count from that mean.

@@ -162,7 +162,7 @@ Figure                 Result                                           Database
 tile scan chains       2 chains of 1,054 flops, not inverting, all      vpc_tile
                        2,108 scan flops, 0 of 1,310 cycles wrong        ``6_final.v``
 top scan chains        18 chains, none inverting: 0 to 15 of 1,054      catbird_vpc round
-                       flops through the tiles, 16 of 1,360 and 17      eco2 and vpc_tile
+                       flops through the tiles, 16 of 1,360 and 17      eco3 and vpc_tile
                        of 88, all 18,312 scan flops, 0 of 1,616         ``6_final.v``
                        cycles wrong
 tile utilization       57.1% (3,450.4 um2), against 54% at the          vpc_tile
@@ -175,30 +175,32 @@ window position        south edge at y 64.5 um, product generators      vpc_tile
 tile SLVT              6,931 of 26,488 cells, 26.2%                     vpc_tile
                                                                         ``6_final.odb``
 tile row               tiles 0 to 7 west to east in one row, all R0     catbird_vpc round
-                                                                        eco2 ``6_final.odb``
+                                                                        eco3 ``6_final.odb``
 channels               seven of 10.368 um                               same
 aspect ratio           767.66 x 155.52 um, 4.94:1                       same
 SRAMs                  both MY, pins facing east, x 3.5 to 20.2 um,     same
                        west of the tiles at x 45.4 um
-top SLVT               1,266 of 10,151 cells, 12.5%                     same
-flat setup             +14.8 ps at SS (``in_valid`` to F0 slice 0 lane  both levels'
-                       0), +167.5 ps at FF, in func and shift           ``6_final.v`` and
-                                                                        ``6_final.spef``
-flat exchange          +59.8 ps at SS, W into tile 0's exchange         same
+top SLVT               1,270 of 11,362 cells, 11.2%                     same
+flat setup             -24.5 ps at SS in func (feeder ``history[114]``  both levels'
+                       into tile 0's window, fails), +156.8 ps at FF;   ``6_final.v`` and
+                       +552.1 ps at SS in shift                         ``6_final.spef``
+flat exchange          +115.3 ps at SS, W into tile 0's exchange        same
                        register
-flat hold              +28.8 ps at SS and +7.9 ps at FF in func, +8.9   same
-                       ps at FF in shift
-flat clock spread      82.5 ps at SS and 56.3 ps at FF over 3,258 port  same
+flat hold              +33.2 ps at SS and +9.0 ps at FF in func and     same
+                       in shift
+flat clock spread      56.4 ps at SS and 35.5 ps at FF over 3,258 port  same
                        registers, against 30 ps
-clock spread           63.1 ps at SS and 37.8 ps at FF over the 66      catbird_vpc round
-                       groups of F0, O, free port registers and tiles,  eco2
+clock spread           27.1 ps at SS and 21.0 ps at FF over the 66      catbird_vpc round
+                       groups of F0, O, free port registers and tiles,  eco3
                        against 30 ps
 ====================== ================================================ ==================
 
-These figures are from ``make checks`` on repair round eco2 of the run with
-the designed trunk (``runs/catbird_vpc_trunk.rst``). The previous run's eco2
-had -47.3 ps of flat setup on ``in_valid`` and -3.1 ps from W into tile 0,
-with a spread of 68.8 ps at SS. The flat spread is set mostly inside the
-tiles: at SS their input and output registers spread over about 87 ps, tile 0
-being the latest behind the longer west half of the trunk.
+These figures are from the checks of the whole sign-off run at commit
+``05db0d8`` on repair round eco3 (``runs/catbird_vpc_signoff_run.rst``).
+On release 1.0's database flat setup was +14.8 ps and the clock spread 63.1
+ps at SS. The flat setup miss comes from the feeder's history registers,
+clocked about 60 ps after tile 0's capture under a gate that the port
+balance does not time, on a path that reaches tile 0 at 191 ps of slew. The
+flat spread is set mostly inside the tiles, whose input and output
+registers spread over about 50 ps at SS.
 

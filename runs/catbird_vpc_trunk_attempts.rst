@@ -1,12 +1,14 @@
-Top: clock spread, attempts two to four
+Top: clock spread, attempts two to five
 =======================================
 
 The first trunk run (``catbird_vpc_trunk.rst``) was signed off on round eco2,
 but its clock arrival missed the specification's 30 ps aim: F0, O, the free
 port registers and each tile's pin plus insertion spread 63.1 ps at SS and
-37.8 ps at FF (``make check-clock``). Three further attempts were made on
-the trunk. None was carried to sign-off, and release 1.0 is built from the first
-trunk run's scripts.
+37.8 ps at FF (``make check-clock``). Four further attempts were made on
+the trunk. Attempts two to four were trials, and release 1.0 is built from
+the first trunk run's scripts. Attempt five is the whole sign-off run from an
+empty build folder (``catbird_vpc_signoff_run.rst``), which carries attempt
+four's scripts and a changed second repair round.
 
 Cause
 -----
@@ -131,6 +133,60 @@ scripts are on branch ``trunk-trials`` and need a whole top run from the
 floorplan, two repair rounds and sign-off before they can replace the
 release's.
 
+Attempt five (commits 1943a17 to 05db0d8)
+-----------------------------------------
+
+Attempt four's scripts were taken into the main line, and the whole design
+was rebuilt from an empty build folder. The tree stage, the base route and
+round eco reproduced attempts three and four exactly (2,577 hold buffers,
+balance worst 13.5 ps at SS, 331 cells added and 10,944 locked, setup
++13.8 ps at SS and hold +8.1 ps at FF).
+
+A trial of the unchanged second round on attempt four's database (variant
+``trial5``) made the spread worse, 33.8 ps at SS and 22.2 ps at FF against
+30.8 and 21.0 ps. Its balance started from the guessed pad delay of 20 ps at
+SS and took back pads from groups 11 to 16 ps late, and those pads were worth
+23 to 37 ps::
+
+    port balance round 0: u_feeder/g_slice[2].g_lane[3].u_gate/u_icg slow  +14.5 ps, fast   +0.5 ps
+    port balance round 1: u_feeder/g_slice[2].g_lane[3].u_gate/u_icg slow  -19.4 ps, fast  -17.5 ps
+    port balance round 0: u_output/g_slice[2].u_gate/u_icg     slow  +10.3 ps, fast   +6.2 ps
+    clock_spread: slow gate  u_output/g_slice[2].u_gate/u_icg               414.7 ps   (routed, 23.3 ps earlier)
+
+The second round was changed in three ways.
+
+- Its balance times every existing pad on the extraction, from the pad's
+  input to the group's clock pin, and a group without a pad takes the mean
+  of its kind (FLW-1033: 56 gate pads, 37.4 ps at SS and 18.2 ps at FF).
+- Each group is judged against the middle of the groups' range, since the
+  aim is the spread rather than the distance to the mean. With whole pads
+  no move then gains, and the balance leaves the round's database alone.
+- A trim swaps the pad of the latest group for a faster Vt variant, or that
+  of the earliest for a slower one, while the larger of the two corners'
+  spreads narrows. The R, L and SL variants of BUFx2 differ only in their
+  implant layers in the kit's LEF, so a swapped pad keeps its place, its
+  nets keep their wires, and its effect is timed exactly on the extraction.
+
+The first round and the tree stage balance as before. In the run, round eco2
+gave::
+
+    trim: pad ecopad_12 ahead of u_feeder/g_slice[2].g_lane[5].u_gate/u_icg from BUFx2_ASAP7_75t_R to BUFx2_ASAP7_75t_L, spread 30.8 to 29.6 ps
+    trim: pad skewpad_46 ahead of u_feeder/g_slice[7].g_lane[0].u_gate/u_icg from BUFx2_ASAP7_75t_R to BUFx2_ASAP7_75t_L, spread 29.6 to 28.5 ps
+    trim: pad skewpad_30 ahead of u_feeder/g_slice[7].g_lane[1].u_gate/u_icg from BUFx2_ASAP7_75t_R to BUFx2_ASAP7_75t_L, spread 28.5 to 26.8 ps
+    eco: 3 pads swapped for a Vt variant keep their wires
+
+Round eco2 routed clean in seven iterations, and round eco3 (a driver swap
+into tile 0, ``catbird_vpc_signoff_run.rst``) left the clock alone.
+``check-clock`` on eco3::
+
+    clock_spread: slow gate   56 groups from 417.6 to 444.7 ps
+    clock_spread: slow mean of the clk registers 427.5 ps, spread of 66 groups 27.1 ps (aim 30) PASS
+    clock_spread: fast mean of the clk registers 252.7 ps, spread of 66 groups 21.0 ps (aim 30) PASS
+
+The spread meets the aim at both corners, and the whole top was signed off
+on this database. The trim's 26.8 ps at SS on eco2's extraction came out
+27.1 ps once routed and extracted again.
+
 Tree stage
 ----------
 
@@ -154,6 +210,7 @@ attempts share the new placement, in which the tile views' slew limit added
 Not done
 --------
 
-No attempt was carried through sign-off or flat timing, and attempts two
-and three had no repair round. The review findings of the changed trunk (C1 to C7 in the
+Attempts two to four were not carried through sign-off or flat timing, and
+attempts two and three had no repair round. Attempt five's sign-off and
+checks are in ``catbird_vpc_signoff_run.rst``. The review findings of the changed trunk (C1 to C7 in the
 design review) stand as recorded there.

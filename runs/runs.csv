@@ -31,3 +31,5 @@ catbird_vpc_trunk2_route,detailed route,,,,0,195,,,attempt two stopped after 53 
 catbird_vpc_trunk3_cts,cts,1.8,0.0,13.9,,,,,attempt three (aeaee2d) on attempt two's placement: trunk at twice the spacing; balance may take back its pads; 2577 hold buffers; port balance worst 23.3 ps SS 18.7 ps FF
 catbird_vpc_trunk3_route,final,14.7,0.0,1.2,0,0,1363.2,10990,attempt three routed without repair rounds: 0 router violations; trunk taps within 4.5 ps SS; clock spread 71.7 ps SS 30.0 ps FF (tile 7 pad +38 ps; O early; F0 late)
 catbird_vpc_trunk4_eco,final,13.8,0.0,8.1,0,0,1385.2,11270,attempt four (8f0fbbe): one repair round on attempt three that takes back the tree stage's pads; clock spread 30.8 ps SS (aim 30) 21.0 ps FF; not signed off
+catbird_vpc_signoff_eco2,final,17.6,0.0,14.2,0,0,1391.5,11356,whole sign-off run (1943a17 to 05db0d8): round eco2 with measured pads and a Vt trim of three pads; sign-off failed electrical on u_tile[0]/xchg_in[4] at 330.3 ps SS (views limit 320)
+catbird_vpc_signoff_eco3,signoff,9.3,0.0,14.2,0,0,1391.8,11356,whole sign-off run at 05db0d8: round eco3 swapped that pin's driver to SLVT (311.3 ps); SIGNOFF PASS 29 checks; port skew 17.4 ps SS

@@ -7,20 +7,18 @@ codes, one block per cycle with no stalls. Eight identical hardened tiles of
 six lanes sit in one row under a top level that holds the feeder, a
 kernel-set store of two 128 x 64 SRAMs and an APB register block.
 
-![Routed top level (round eco2): eight tiles in a row, SRAMs at the west end, F0 blue along the north band, O green along the south band, trunk buffers black, placement regions red](runs/catbird_vpc_final.png)
+![Routed top level (round eco3 of the whole sign-off run): eight tiles in a row, SRAMs at the west end, F0 blue along the north band, O green along the south band, trunk buffers black, placement regions red](runs/catbird_vpc_final.png)
 
-**Status: release 1.0, signed off at both levels, with two of the project's
-own checks failing.** `signoff run signoff/vpc_tile.toml` and
-`signoff run signoff/catbird_vpc.toml --record` both end SIGNOFF PASS
-(signoff 1.6d), the top on repair round eco2 of the first run with the
-designed clock trunk (commit `cc7f451` for the flow and RTL, run record
-`runs/catbird_vpc_trunk.rst`). Release 1.0 is built from those scripts. Two
-of the project's own checks still fail and stand in `signoff/pending`: the
-clock spread across the hierarchy (`flat_timing`, whose setup and hold pass)
-and the 30 ps aim for F0, O and the tiles' pins (`clock_spread`). Three more
-attempts at the trunk are recorded in `runs/catbird_vpc_trunk_attempts.rst`
-(scripts on branch `trunk-trials`): none reached sign-off, and the release
-does not contain them.
+**Status: release 1.1, signed off at both levels from an empty build folder,
+with one of the project's own checks failing.** `make signoff` in a fresh clone with an empty build
+folder rebuilt the tile and the top and ended SIGNOFF PASS for
+`signoff/vpc_tile.toml` and `signoff/catbird_vpc.toml` (signoff 1.6d), the
+top on repair round eco3. The run was made in four pieces, each keeping the
+earlier stages by their content stamps, and every stage's inputs are those of
+commit `05db0d8` (`runs/catbird_vpc_signoff_run.rst`). Scan shift, the
+design targets, the clock spread (27.1 ps at SS against the 30 ps aim), the
+hand-off abstracts and the reset simulation pass. Flat timing across the
+hierarchy fails, and stands in `signoff/pending` with its cause.
 
 **RTL freeze.** The RTL was frozen at commit `e18f84d`. The tile's
 synthesized netlist, with every flop counted as its scan twin, has 24,520
@@ -31,12 +29,11 @@ top's sign-off report: F0 has one clock gate a lane instead of one a slice
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in `runs/`:
-the tile's whole sign-off run (`runs/vpc_tile_signoff_excerpt.txt`) and the
-top's whole sign-off run on round eco2 of the trunk run
-(`runs/catbird_vpc_signoff_excerpt.txt`, `runs/signoff.csv`) at commit
-`cc7f451`, and `make checks` on the same databases. Figures that rest on the
-SRAM's typical-only view are estimates.
+Figures come from the whole sign-off run at commit `05db0d8`
+(`runs/catbird_vpc_signoff_run.rst`): the sign-off of both levels
+(`runs/vpc_tile_signoff_excerpt.txt`, `runs/catbird_vpc_signoff_excerpt.txt`,
+`runs/signoff.csv`) and the project's checks that `make signoff` runs after
+them. Figures that rest on the SRAM's typical-only view are estimates.
 
 | Target (SS, 0.63 V, 100 C, 5% OCV) | Specification | Measured | Run |
 |---|---|---|---|
@@ -49,54 +46,46 @@ SRAM's typical-only view are estimates.
 | Tile cells | about 26,000 | 24,520 synthesized, 26,488 placed | tile sign-off |
 | Tile utilization | 54% at RTL freeze | 57.1% routed | `check_targets` |
 | Window register file region | under 20% of the tile | 10.5% | `check_targets` |
-| SLVT share | 35% at each level | tile 26.2%, top 12.5% | `check_targets` |
+| SLVT share | 35% at each level | tile 26.2%, top 11.2% | `check_targets` |
 | Throughput | 100% | 100% | bench `workload` |
 | Latency | 13 cycles at most | 10 cycles | bench `workload` |
 | Coverage, lines and branches | 90% | 100% at both levels | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 | top 30/30 and 18/20 | top sign-off |
+| Mutants | 26 of 30, 14 of 20 | top 30/30 and 18/20, tile 29/30 and 17/18 | sign-off `mutants` |
 | Top outline | about 5:1 | 767.664 x 155.52 um, 4.94:1 | `check_targets` |
 | Top die area | 119,400 um2 at most | 119,387 um2 | top sign-off |
 | Channels between tiles | 12 um or less | 10.368 um | `check_targets` |
-| Top cells | about 11,000 (corrected to the measured size) | 5,893 synthesized, 10,151 placed | top sign-off |
-| Top setup slack at 903.5 ps | >= 0 | +32.6 ps (SS), +121.8 (TT), +174.8 (FF) | top sign-off |
-| Top hold slack | >= 0 | +3.4 ps (FF), +10.3 (TT), +22.3 (SS) | top sign-off |
-| Top shift mode (10 ns) | >= 0 | setup +540.2 ps, hold +11.4 ps | top sign-off |
-| Top port-register skew, clock slew (TT) | 45.2 ps, 60 ps | 45.0 ps at SS (0 of 770 over), 24.8 ps | top sign-off |
-| Top slew, capacitance | Liberty limits (320 ps) | 0 pins over, worst slew 288 ps at SS | top sign-off |
+| Top cells | about 11,000 (corrected to the measured size) | 5,893 synthesized, 11,356 placed | top sign-off, final report |
+| Top setup slack at 903.5 ps | >= 0 | +9.3 ps (SS), +105.1 (TT), +159.5 (FF) | top sign-off |
+| Top hold slack | >= 0 | +14.2 ps (FF), +24.0 (TT), +39.7 (SS) | top sign-off |
+| Top shift mode (10 ns) | >= 0 | setup +552.1 ps, hold +14.2 ps | top sign-off |
+| Top port-register skew, clock slew (TT) | 45.2 ps, 60 ps | 17.4 ps at SS (0 of 770 over), 24.2 ps | top sign-off |
+| Top slew, capacitance | Liberty limits (320 ps, tile inputs too) | 0 pins over, worst 311.3 ps at SS (tile 0's xchg_in[4]) | top sign-off |
 | Top static drop | 1.6% per rail | VDD 0.77%, VSS 1.18% (estimate) | top sign-off |
-| Top power (workload, TT) | | 111.6 mW, 101.9 mW in the tiles (estimate) | top sign-off |
+| Top power (workload, TT) | | 112.0 mW (estimate) | top sign-off |
 | Top DRC, LVS, equivalence, gate-level simulation, crossings | clean | clean, 0 router violations | top sign-off |
-| Flat timing across the hierarchy (own script) | >= 0, port registers within 30 ps | setup +14.8 ps at SS, hold +7.9 ps at FF, W into tile 0 +59.8 ps; spread 82.5 ps at SS and 56.3 ps at FF (fails) | `make check-flat` |
-| F0, O and tile pins plus insertion (own script) | within 30 ps | 63.1 ps at SS, 37.8 ps at FF (fails) | `make check-clock` |
-| Scan shift through every chain (own script) | every chain | 18 chains of the top (18,312 scan flops) and 2 of the tile | `make check-scan-top` |
+| Flat timing across the hierarchy (own script) | >= 0, port registers within 30 ps | setup -24.5 ps at SS in func (feeder history register into tile 0's window, fails), +156.8 ps at FF; hold +33.2 ps at SS, +9.0 ps at FF; shift passes; W into tile 0 +115.3 ps; spread 56.4 ps at SS and 35.5 ps at FF (fails) | `make check-flat` |
+| F0, O and tile pins plus insertion (own script) | within 30 ps | 27.1 ps at SS, 21.0 ps at FF | `make check-clock` |
+| Scan shift through every chain (own script) | every chain | 18 chains of the top (18,312 scan flops) and 2 of the tile, 0 cycles wrong | `make check-scan-top` |
 | Hand-off abstracts (own script) | pins on their edges and layers | both levels pass | `make check-lef` |
+| Reset simulation, four-state (own script) | no control output unknown after reset | passes | `tb/reset_x/run.sh` |
 
 ## Open items
 
-- `flat_timing` and `clock_spread` in `signoff/pending`: 63.1 ps at SS and
-  37.8 ps at FF against the 30 ps aim on the release database. The third
-  attempt balanced the trunk's taps to 4.5 ps at SS (against 28 ps) with a
-  rule of twice the spacing, a buffer of its own for the west branch and
-  trunk nets named apart, but the tree stage's balance pads left 71.7 ps at
-  SS on its routed base. The fourth, one repair round that takes back the
-  tree stage's pads, came to 30.8 ps at SS and 21.0 ps at FF on a routed
-  database that was not signed off; its scripts need a whole top run, two
-  repair rounds and sign-off before they replace the release's.
-- The tile's views carry no input slew limit in the release (review T1), so
-  1,264 of 2,104 tile input pins see over 200 ps at SS and 322 over the
-  kit's 320 ps (a timing session on round eco2's extraction), which the
-  top's sign-off does not judge; flat timing times them. A limit of 320 ps
-  in the views was built in attempt two only.
-- Review findings still open in `doc/design_review.rst`: T1, T3, T5, T6, and
-  C1 to C7 from the review of the later attempts (among them hold buffers
-  at the tree stage rising from 889 to over 2,000 with the new placement,
-  cause not found).
-- The port-register skew passes with 0.2 ps to spare (45.0 of 45.2 ps).
-- Message numbers FLW-0941, 0950, 0960, 0961, 0970 and 0989 to 0993 are each
-  used by two scripts in the release; attempt two made them unique.
-- A whole `make signoff` from an empty build folder has not been run in one
-  piece; each level's figures come from its own whole sign-off run on the
-  databases that the committed scripts build.
+- `flat_timing` in `signoff/pending`. Flat setup fails by 24.5 ps at SS
+  (total -164.5 ps) from the feeder's history registers into tile 0's window.
+  Those registers sit under a clock gate of the north branch that the port
+  balance does not time, and are clocked at 514 ps against 455 ps at tile 0's
+  capture. The path also reaches tile 0 at 191 ps of slew, which the tile's
+  scalar Liberty arcs do not count (review C1), so the top's sign-off passes
+  it. The spread over all 3,258 port registers, 56.4 ps at SS and 35.5 ps at
+  FF, is set inside the tiles, whose own tree spreads their input and output
+  registers by about 50 ps at SS.
+- Review findings still open in `doc/design_review.rst`: C1, C4, C6, C7 and
+  T6. C7 is the rise of hold buffers at the tree stage from 889 to 2,577 with
+  the new placement, whose cause was not found.
+- The run was made in four pieces (`runs/catbird_vpc_signoff_run.rst`);
+  `make signoff` has not been run again in one piece since the last fixes to
+  the build.
 
 ## Documents
 
@@ -131,12 +120,12 @@ Verilator, Icarus Verilog, KLayout and Python 3. Sign-off is the installed
 | `make tile-final` | the tile from RTL to routed database and GDS |
 | `make tile-views` | the tile's LEF and Liberty (SS, TT, FF) for the top |
 | `make top-final` | the top from RTL to routed database and GDS (variant `base`), after the tile and its views; `TOP_EARLY_VIEWS=1` places the top against an abstract of the tile after its tree instead |
-| `make top-eco-final`, `make top-eco2-final` | the two repair rounds on the routed top, each with its final database, parasitics and GDS (sign-off reads eco2) |
+| `make top-eco-final`, `make top-eco2-final`, `make top-eco3-final` | the repair rounds on the routed top, each with its final database, parasitics and GDS (sign-off reads eco3) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL`: GDS, abstract LEF, netlist, SPEF, per-mode constraints, Liberty (top at SS and FF, tile at SS, TT and FF), scan chains and a source record |
 | `make top-pictures` | the pictures of the top after the tree and of the last round, in the reports folders |
 | `make checks` | the project's own scripts on the routed levels: scan shift, design targets, flat timing, clock spread, hand-off abstracts |
 | `make integration-figures` | the figure tables of `doc/integration.rst`, after `make signoff` |
-| `make signoff` | every level rebuilt and signed off, with the project's own scripts |
+| `make signoff` | every level rebuilt and signed off, with the project's own scripts; `SIGNOFF_RECORD=--record` writes the figures to `runs/signoff.csv` |
 
 Each flow stage keeps a stamp of its inputs' content, so a fresh checkout
 with an existing `build/` reruns only the stages whose inputs changed.

@@ -248,7 +248,8 @@ centre of its eight registers and drives them without a tree. The SRAMs are
 taken off the clock before the trunk is built, and each is then fed by a
 buffer of its own from the nearest ungated register leaf. After the tree,
 leaf drivers far from their registers get a buffer at their registers' centre
-(F0 lanes excepted), and every clock gate of F0 and O, the free port
+(F0 lanes excepted), and every clock gate of F0 (that of the history
+register H included, since H launches into tiles 0 to 2) and O, the free port
 registers (``feed_valid``, ``out_valid``) and each tile's clock pin (counted
 at the pin plus the middle of the tile's insertion delay) is moved towards
 the mean arrival of the top's registers at the slow and fast corners, by a
@@ -268,9 +269,14 @@ keeps its place and its nets keep their wires. A last round times the tile
 inputs on the second round's extraction and gives the driver of any input
 over 304 ps (the views' limit less 5%) a faster Vt variant, because the
 rounds time the nets that they make as unloaded wires. The one exception is the
-second round's lift of W's gate, ``feed_valid`` and ``out_valid`` while they
+second round's lift of W's gate, H's gate, ``feed_valid`` and ``out_valid`` while they
 are more than 15 ps late, which flat timing and sign-off's port skew judge
-after routing. Port budgets count from that mean.
+after routing. Port budgets count from that mean. The groups of F0 and O
+and each tile's clock pin plus the middle of its insertion delay are held
+within 30 ps of one another at SS and FF. The tiles' own port registers keep
+the spread of the signed-off tile's tree, which no top tree removes: flat
+timing reports the spread over all port registers beside the groups', and
+judges the interface paths by their slack.
 
 Resets
 ------

@@ -315,14 +315,17 @@ if {[llength $everything]} {
   set high [tcl::mathfunc::max {*}$everything]
   set mean [expr {[tcl::mathop::+ {*}$everything] / [llength $everything]}]
   set spread [expr {$high - $low}]
-  result spread [format "%.1f ps over %d port registers (mean %+.1f ps, %+.1f ps), at most 30 ps" \
-    $spread [llength $everything] [expr {$low - $mean}] [expr {$high - $mean}]] [expr {$spread <= 30.0}]
-  if {$spread > 30.0} {
-    foreach {label extreme} [list earliest $earliest latest $latest] {
-      lassign $extreme time group inst
-      note spread [format "%s %s in %s, clock %.1f ps, %+.1f ps from the mean of %.1f ps" \
-        $label $inst $group $time [expr {$time - $mean}] $mean]
-    }
+  # Reported, not judged: the tiles' own port registers keep the spread of
+  # the signed-off tile's tree, which no top tree removes, so the
+  # specification (Clocks) holds the top's groups and each tile's pin plus
+  # its insertion delay to 30 ps (the clock check), reports this spread
+  # beside them, and judges the interface paths by their flat slack above.
+  note spread [format "%.1f ps over %d port registers (mean %+.1f ps, %+.1f ps), reported" \
+    $spread [llength $everything] [expr {$low - $mean}] [expr {$high - $mean}]]
+  foreach {label extreme} [list earliest $earliest latest $latest] {
+    lassign $extreme time group inst
+    note spread [format "%s %s in %s, clock %.1f ps, %+.1f ps from the mean of %.1f ps" \
+      $label $inst $group $time [expr {$time - $mean}] $mean]
   }
 }
 

@@ -35,6 +35,10 @@ export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_VIEWS_DIR)/vpc_tile.lef
 export ADDITIONAL_LIBS = $(SRAM_LIB)
 
 # synthesis
+# As the tile's (flow/vpc_tile/config.mk): flops and clock buffers in LVT,
+# mapped for the slow corner, without ABC and the platform's adder map.
+# Cells keep their module's path, because the trunk, the feeder gates, the
+# port balance and the placement regions find them by it.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export SYNTH_HDL_FRONTEND = slang
@@ -45,18 +49,23 @@ export ADDER_MAP_FILE =
 export ABC_AREA = 0
 
 # timing corners
-# The SRAM has a typical view only, which both corners take with the SDC's
-# 10% derate on it.
+# Repair works on both corners that sign-off times. The SRAM has a typical
+# view only, which both corners take with the SDC's 10% derate on it.
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS_DIR)/vpc_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS_DIR)/vpc_tile_fast.lib
 export SETUP_SLACK_MARGIN = 0
+# Hold is repaired to 15 ps on estimates, so that routing and extraction
+# leave it positive (+14.2 ps at FF on round eco3 of release 1.1).
 export HOLD_SLACK_MARGIN = 15
 
 # floorplan
 export PLACE_SITE = asap7sc7p5t
 export MIN_ROUTING_LAYER = M2
+# Clock wires route on M4 and above, near the M5 on which the tree's wires
+# are estimated, not on the more resistive lower layers.
 export MIN_CLK_ROUTING_LAYER = M4
+# M8 and M9 carry the power mesh alone.
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
@@ -86,6 +95,7 @@ export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/supplies.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/supplies.tcl
+# Setup repair works on every failing endpoint, not the worst 5%.
 export TNS_END_PERCENT = 100
 # Buffer removal took the repeaters off the set broadcast, which then crossed
 # half the row from one inverter (runs/catbird_vpc_route.rst).
@@ -105,6 +115,7 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+# The stages' metrics are not read; the reports come from own scripts.
 export SKIP_REPORT_METRICS = 1
 
 # routing

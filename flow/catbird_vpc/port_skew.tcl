@@ -1,5 +1,5 @@
-# Each group (F0, O, each tile at its clock pin plus the middle of its
-# Liberty's insertion delay) is measured at both corners against the mean
+# Each group (F0 with the history register H, O, each tile at its clock pin
+# plus the middle of its Liberty's insertion delay) is measured at both corners against the mean
 # arrival of every clk register, as the constraints' at_mean_arrival counts
 # it. An early group gets a delay buffer ahead of its gate, free register or
 # tile pin. A late gate moves one level up the tree.
@@ -68,7 +68,7 @@ proc ::port_skew::collect {} {
   set total 0
   foreach inst [$block getInsts] {
     set name [plain [$inst getName]]
-    if {![regexp {^u_(feeder/(g_slice\[\d+\]\.g_lane\[\d+\]\.lane|feed_valid)|output/(g_slice\[\d+\]\.slice|out_valid))} $name]} {
+    if {![regexp {^u_(feeder/(g_slice\[\d+\]\.g_lane\[\d+\]\.lane|feed_valid|history\[)|output/(g_slice\[\d+\]\.slice|out_valid))} $name]} {
       continue
     }
     if {![[$inst getMaster] isSequential]} {
@@ -91,8 +91,8 @@ proc ::port_skew::collect {} {
     }
   }
   utl::info FLW 981 "port balance: $total port registers, [dict size $gates] gates, [llength $groups] groups"
-  if {$total != 770} {
-    utl::error FLW 982 "port balance: $total port registers, not the 770 of F0 and O"
+  if {$total != 890} {
+    utl::error FLW 982 "port balance: $total port registers, not the 890 of F0 (history included) and O"
   }
 }
 

@@ -7,6 +7,7 @@ namespace eval ::eco_round {
     {u_output/u_wrap_gate/u_icg u_output/wrap?*}
     {u_feeder/feed_valid$_SDFF_PN0_ u_feeder/feed_valid*}
     {u_output/out_valid$_SDFF_PN0_ u_output/out_valid*}
+    {u_feeder/u_history_gate/u_icg u_feeder/history?*}
   }
   variable late_limit 15e-12
   variable lifts 3
@@ -43,10 +44,13 @@ proc ::eco_round::late {pattern corner} {
 
 # W launches across the whole row into tile 0's exchange inputs, and its
 # capture from tile 7 has over 200 ps of setup and hold slack, so W must not
-# be late. The port balance pads a free port register but never lifts it,
-# and on the base run feed_valid stayed 41 ps late behind its pads. Each of
-# these moves up the tree, one level a time (a pad ahead of a free register
-# goes), while it is later than late_limit.
+# be late. H launches into tiles 0 to 2, and on the whole sign-off run of
+# release 1.1 its registers were clocked 86 ps after the mean at SS, which
+# failed flat setup into tile 0 by 24.5 ps. The port balance pads a free
+# port register but never lifts it, and on the base run feed_valid stayed
+# 41 ps late behind its pads. Each of these moves up the tree, one level a
+# time (a pad ahead of a free register goes), while it is later than
+# late_limit.
 proc ::eco_round::repair {} {
   variable targets
   variable late_limit

@@ -55,8 +55,12 @@ proc ::clock_leaves::mend {} {
     if {$driver eq "NULL"} {
       continue
     }
-    # the F0 gates drive their lanes without a tree on purpose
-    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    # The F0 gates drive their lanes without a tree on purpose, and the
+    # other gates' nets hold the roots of their trees. H's gate alone
+    # drives its registers through the buffers of this mend.
+    set gate [$driver getInst]
+    if {[string match ICG* [[$gate getMaster] getName]] \
+        && [string map {\\ {}} [$gate getName]] ne "u_feeder/u_history_gate/u_icg"} {
       continue
     }
     # the registers and clock gates on the net; buffers of the tree, the

@@ -104,6 +104,11 @@ proc ::clock_trunk::slice_of {inst unit} {
   return ""
 }
 
+# whether the instance is the gate of the history register H
+proc ::clock_trunk::history_gate {inst} {
+  string match u_feeder/u_history_gate/* [string map {\\ {}} [$inst getName]]
+}
+
 # one more delay stage between tile index's F0 chain and its gates
 proc ::clock_trunk::add_stage {index} {
   variable chains
@@ -370,11 +375,13 @@ if {$misfits} {
 
 # nets for the tree builder
 # Only listed nets get a tree, so every branch and every gate's output is
-# listed except the F0 gates', which drive their registers directly. The
-# pclk domain keeps its stock tree.
+# listed except those of the F0 gates, which drive their registers
+# directly, and of H's gate, whose registers get one level of leaf buffers
+# after the tree (feeder_gates.tcl). The pclk domain keeps its stock tree.
 set tree_nets [lmap net $branch_nets {$net getName}]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [::clock_trunk::slice_of $inst feeder] eq ""} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [::clock_trunk::slice_of $inst feeder] eq "" \
+      && ![::clock_trunk::history_gate $inst]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }

@@ -3,6 +3,13 @@
 # pin is within the gate's own delay of them and in_valid meets the input
 # budget at the far end of the row. A tree buffer found below a gate is
 # taken out.
+#
+# H's gate is sized and placed the same way at the centre of its 120
+# registers, and the leaf mend (clock_leaves.tcl) then gives them one level
+# of buffers. Under the tree builder's three levels and an ICGx1 they were
+# clocked 146 to 149 ps after the gate's clock pin at SS, and 22 ps after
+# the mean of the top's registers even with the gate lifted by the port
+# balance onto its branch's root.
 
 namespace eval ::feeder_gates {
   variable master ICGx3_ASAP7_75t_R
@@ -17,7 +24,7 @@ proc ::feeder_gates::output_net {inst} {
   return NULL
 }
 
-proc ::feeder_gates::flatten {gate} {
+proc ::feeder_gates::flatten {gate registers} {
   variable master
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -49,8 +56,8 @@ proc ::feeder_gates::flatten {gate} {
       }
     }
   }
-  if {[llength $sinks] != 8} {
-    utl::error FLW 991 "feeder gate [$gate getName]: [llength $sinks] registers, not 8"
+  if {[llength $sinks] != $registers} {
+    utl::error FLW 991 "feeder gate [$gate getName]: [llength $sinks] registers, not $registers"
   }
 
   foreach dummy $dummies {
@@ -92,5 +99,13 @@ if {[llength $gates] != 48} {
   utl::error FLW 993 "feeder gates: [llength $gates] found, not 48"
 }
 foreach gate $gates {
-  ::feeder_gates::flatten $gate
+  ::feeder_gates::flatten $gate 8
 }
+set history [[ord::get_db_block] findInst u_feeder/u_history_gate/u_icg]
+if {$history eq "NULL"} {
+  utl::error FLW 1041 "feeder gates: no gate of H"
+}
+::feeder_gates::flatten $history 120
+# The leaf mend takes only nets typed as clock, and the tree builder types
+# none that it was not given.
+[[$history findITerm GCLK] getNet] setSigType CLOCK

@@ -274,8 +274,12 @@ proc ::port_skew::lift {gate} {
     return 0
   }
   set parent [$input getNet]
-  # the trunk's own nets carry a rule and take no gates
-  if {[$parent getName] eq "clk" || [$parent getNonDefaultRule] ne "NULL"} {
+  # The trunk's own nets carry its rule and take no gates. The tree builder
+  # gives its root nets a rule of its own (CTS_NDR_*), and those may: the
+  # gate of H hung two buffer levels below such a root, and taking every
+  # rule as the trunk's left it 57.6 ps late at SS after the tree stage.
+  set rule [$parent getNonDefaultRule]
+  if {[$parent getName] eq "clk" || ($rule ne "NULL" && [string match CLK_TRUNK* [$rule getName]])} {
     return 0
   }
   $iterm disconnect

@@ -23,7 +23,7 @@ of the whole sign-off run.
 Finding Failing case                             Severity Fix                                          Covered by                                    Status
 ======= ======================================== ======== ============================================ ============================================= ===============
 R1      Gated H, W and X see no clock edge in    serious  Valid flops are never gated, and every gate  bench run ``test=resets_clk`` (reset after     passes
-        reset after bubbles, so stale samples             enable is ORed with the clk reset, so a      traffic of 100s and a bubble, swap to L1=15, 
+        reset after bubbles, so stale samples             enable is ORed with the clk reset, so a      traffic of 100s and a bubble, swap to L1=15,
         leak into the first block (y[0] = 127             synchronous reset reaches gated registers.   L2 = 1, c[1][0] = c[2][0] = 31, first block
         instead of 100)                                                                                against zero history); the four-state
                                                                                                        reset simulation
@@ -88,7 +88,7 @@ T1      Tile inputs take slews that the tile's   serious  Write a max_transition
         200 ps at SS (worst 753 ps at tile 0's            of the top's floorplan, and the change needs
         xchg_in[11]), and a 674 ps slew adds              a whole top run.
         about 110 ps inside the tile
-T2      W's gate hangs behind tile 4's south     medium   The second repair round lifts W's gate while round eco2 log (FLW-1000); flat timing W into passes   
+T2      W's gate hangs behind tile 4's south     medium   The second repair round lifts W's gate while round eco2 log (FLW-1000); flat timing W into passes
         branch and two tree levels, about 50 ps           it is more than 15 ps late (and feed_valid   tile 0
         after the mean at the tree stage, and W           and out_valid likewise).
         launches into tile 0 across the row
@@ -132,9 +132,9 @@ C4      The second repair round still lifts W's  minor    The specification name
         gate, feed_valid and out_valid on the             exception, judged after routing by flat
         extraction, where the new wire counts as          timing and port skew.
         unloaded
-C5      A lift can climb onto a trunk net,       minor    No lift onto a net with a rule (attempt      tree stage of attempt three                   fixed in the whole sign-off run
-        putting a gate on the tap that also               three).
-        clocks a tile
+C5      A lift can climb onto a trunk net,       minor    No lift onto a net with the trunk's rule     tree stage of attempt three                   fixed in the whole sign-off run
+        putting a gate on the tap that also               (attempt three); the tree builder's root
+        clocks a tile                                     nets may take a lift (attempt six).
 C6      The west branch's own buffer loads the   minor    Accepted and stated.                         check-clock on a routed top                   open
         net above taps 0 and 1 with one more
         BUFx12 input, about 1 ps

@@ -224,8 +224,8 @@ the core's north edge. From the clock pin at the middle of the north edge it
 halves the row at every level, with a repeater on any segment over 100 um, and
 ends in one tap above each tile's clock pin, so that every tap sees the same
 wire from the pin. The trunk's own nets, from the pin's first buffer to the
-taps and down the drops, are routed at twice the default width and spacing,
-so that their delay does not depend on their neighbours. Each tile's clock
+taps and down the drops, are routed at twice the default spacing, so that
+their delay does not depend on their neighbours. Each tile's clock
 pin hangs on its tap. From each tap
 three branches leave: a chain of BUFx4 delay stages to the tile's six F0
 gates, a BUFx8 branch for the other north-band registers nearest that tile,
@@ -237,24 +237,28 @@ own beside the first tap, on that tap's input, so that tile 0's tap drives
 the same loads as every other tap. The net above taps 0 and 1 then carries
 one buffer input more than its siblings, about 1 ps at SS. The
 tree builder then builds local trees only on the branch nets and on the
-outputs of every clock gate except those of F0.
+outputs of every clock gate except those of F0 and H.
 
 The length of each F0 chain, one stage or more, is chosen before the tree is
 built, by timing it with one stage and with two at the slow and fast corners,
 so that the F0 registers meet the tile's clock pin plus the middle of the
 tile's insertion delay from its Liberty; the tree stage stops if any chain
-is left more than 15 ps off at either corner. Each F0 gate, sized up to ICGx3, is placed at the
-centre of its eight registers and drives them without a tree. The SRAMs are
-taken off the clock before the trunk is built, and each is then fed by a
-buffer of its own from the nearest ungated register leaf. After the tree,
-leaf drivers far from their registers get a buffer at their registers' centre
-(F0 lanes excepted), and every clock gate of F0 (that of the history
-register H included, since H launches into tiles 0 to 2) and O, the free port
+is left more than 25 ps off at either corner. Each F0 gate, sized up to
+ICGx3, is placed at the centre of its eight registers and drives them
+without a tree. H's gate is sized and placed in the same way at the centre
+of its 120 registers, which then get one level of leaf buffers, because
+under a local tree of three levels H was clocked about 60 ps after the
+tiles' registers that it feeds. The SRAMs are taken off the clock before the
+trunk is built, and each is then fed by a buffer of its own from the nearest
+ungated register leaf. After the tree,
+leaf drivers far from their registers get a buffer at their registers'
+centre (of the nets that clock gates drive, only H's), and every clock gate
+of F0 (H's included, since H launches into tiles 0 to 2) and O, the free port
 registers (``feed_valid``, ``out_valid``) and each tile's clock pin (counted
 at the pin plus the middle of the tile's insertion delay) is moved towards
 the mean arrival of the top's registers at the slow and fast corners, by a
 delay buffer ahead of it or, for a late gate, by moving the gate one level
-up the tree. These two steps remain because the trees below the O gates and
+up the tree onto any net but the trunk's. These two steps remain because the trees below the O gates and
 the other gates, and the free port registers, can only be timed once the
 tree builder has built them. The repair rounds on the routed top repeat the
 balance on the extraction by adding delay buffers or taking out those of an
@@ -268,10 +272,10 @@ narrows. The variants differ only in their implant layers, so a swapped pad
 keeps its place and its nets keep their wires. A last round times the tile
 inputs on the second round's extraction and gives the driver of any input
 over 304 ps (the views' limit less 5%) a faster Vt variant, because the
-rounds time the nets that they make as unloaded wires. The one exception is the
-second round's lift of W's gate, H's gate, ``feed_valid`` and ``out_valid`` while they
-are more than 15 ps late, which flat timing and sign-off's port skew judge
-after routing. Port budgets count from that mean. The groups of F0 and O
+rounds time the nets that they make as unloaded wires. The one exception is
+the second round's lift of W's gate, H's gate, ``feed_valid`` and
+``out_valid`` while they are more than 15 ps late, which flat timing and
+sign-off's port skew judge after routing. Port budgets count from that mean. The groups of F0 and O
 and each tile's clock pin plus the middle of its insertion delay are held
 within 30 ps of one another at SS and FF. The tiles' own port registers keep
 the spread of the signed-off tile's tree, which no top tree removes: flat

@@ -265,14 +265,16 @@ foreach {name through} [list \
 }
 
 # clock arrival at port registers
-# F0 takes the samples, O drives the codes, and the tiles' port registers are
-# those behind their data inputs and ahead of their outputs.
+# F0 takes the samples, O drives the codes, H feeds tiles 0 to 2, and the
+# tiles' port registers are those behind their data inputs and ahead of
+# their outputs.
 set tile_data_inputs [lmap pin $tile_inputs {
   if {![regexp {^(feed_|kset_|xchg_in)} [get_property $pin lib_pin_name]]} { continue }
   set pin
 }]
 set groups [list \
   F0 [registers [get_fanout -from [get_ports {in_valid in_samples*}] -flat -endpoints_only]] \
+  H [dict filter $clock_pins key {u_feeder/history\[*}] \
   O [registers [get_fanin -to [get_ports {out_valid out_codes*}] -flat -startpoints_only]] \
   tile_inputs [registers [get_fanout -from $tile_data_inputs -flat -endpoints_only]] \
   tile_outputs [registers [get_fanin -to $tile_outputs -flat -startpoints_only]]]
@@ -315,11 +317,11 @@ if {[llength $everything]} {
   set high [tcl::mathfunc::max {*}$everything]
   set mean [expr {[tcl::mathop::+ {*}$everything] / [llength $everything]}]
   set spread [expr {$high - $low}]
-  # Reported, not judged: the tiles' own port registers keep the spread of
-  # the signed-off tile's tree, which no top tree removes, so the
-  # specification (Clocks) holds the top's groups and each tile's pin plus
-  # its insertion delay to 30 ps (the clock check), reports this spread
-  # beside them, and judges the interface paths by their flat slack above.
+  # Reported, not judged. The tiles' own port registers keep the spread of
+  # the signed-off tile's tree, which no top tree removes. The 30 ps aim
+  # holds for the top's groups and each tile's pin plus insertion, which
+  # check-clock judges, and the paths across the tile edges are judged by
+  # their slack above.
   note spread [format "%.1f ps over %d port registers (mean %+.1f ps, %+.1f ps), reported" \
     $spread [llength $everything] [expr {$low - $mean}] [expr {$high - $mean}]]
   foreach {label extreme} [list earliest $earliest latest $latest] {

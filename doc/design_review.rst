@@ -17,7 +17,8 @@ T7 was found at sign-off. The second and third attempts at the trunk were
 reviewed from the requirements and the changed specification, and their
 findings are C1 to C7 (``runs/catbird_vpc_trunk_attempts.rst``). C8 and C9
 were found by runs: C8 by a trial of the second repair round, C9 at sign-off
-of the whole sign-off run.
+of the whole sign-off run. C10 was found by flat timing on that run, and C11
+by a reading of its flat timing against the specification's clock aim.
 
 ======= ======================================== ======== ============================================ ============================================= ===============
 Finding Failing case                             Severity Fix                                          Covered by                                    Status
@@ -152,4 +153,16 @@ C9      A repair round times the nets that it    medium   Round eco3 times the t
         makes as unloaded wires, so a repeater            extraction and swaps the driver of any input
         net into tile 0 (xchg_in[4]) came out             over 304 ps for a faster Vt variant.
         at 330.3 ps against the views' 320 ps
+C10     H's 120 registers hung below their gate  serious  H's gate joins the port balance, sized ICGx3 tree-stage balance log (FLW-0983); flat       STATUS_C10
+        on a local tree of three levels and an            at the centre of its registers with one      timing on the last round
+        ICGx1, which no balance timed, so on              level of leaf buffers, and a lift may climb
+        release 1.1 they were clocked 86 ps               onto the tree builder's root nets (attempt
+        after the mean at SS and flat setup from          six).
+        history[114] into tile 0 failed by 24.5
+        ps
+C11     Flat timing judged the spread over every minor    The 30 ps aim is judged on the top's groups  check-clock; flat timing's arrival report     STATUS_C11
+        port register against 30 ps, tiles' own           and each tile's pin plus insertion (check-
+        included, though no top tree can narrow           clock), and flat timing reports the spread
+        the signed-off tile's own spread (56.4            over every port register, H as a group of
+        ps at SS on release 1.1)                          its own.
 ======= ======================================== ======== ============================================ ============================================= ===============

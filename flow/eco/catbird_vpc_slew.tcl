@@ -55,5 +55,190 @@ foreach tile [get_cells -filter "ref_name == vpc_tile"] {
 }
 utl::info FLW 1040 "slew: $over tile inputs over [expr {$limit * (1 - $margin)}] ps, $swaps drivers swapped"
 
+proc slack_kept {} {
+  foreach {corner side} {slow max fast min} {
+    if {[sta::worst_slack_scene [sta::find_scene $corner] $side] < 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# slow tile inputs
+# The views' setup arcs were taken near the 20 ps of slew at which the tile
+# was closed, and a slower input slows the first cells inside the tile. On
+# the run of attempt six the top timed H's bit 114 into tile 0 at +30.7 ps
+# while flat timing found -27.5 ps, with 204 ps of slew at the pin, where the
+# tile's first buffer took 82.4 ps. Each tile input whose setup slack is less
+# than a quarter of its slew above 20 ps gets every cell of its worst data
+# path, the launching register included, swapped one Vt step faster, again
+# while the slack stays short and no slack at either corner turns negative.
+# A quarter is an estimate, and flat timing judges the result.
+proc slew_margin {pin} {
+  expr {0.25 * max(0.0, [get_property $pin slew_max] - 20.0)}
+}
+
+proc data_cells {pin} {
+  set end [lindex [find_timing_paths -through $pin -path_delay max -group_path_count 1] 0]
+  set cells {}
+  # the path's pins from its end back to its start
+  foreach path_pin [[$end path] pins] {
+    set cell [get_cells -of_objects $path_pin]
+    if {[get_property $cell ref_name] eq "vpc_tile"} {
+      continue
+    }
+    if {[lsearch -exact $cells $cell] < 0} {
+      lappend cells $cell
+    }
+    if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+      break
+    }
+  }
+  return $cells
+}
+
+set short_inputs 0
+set path_swaps 0
+foreach tile [get_cells -filter "ref_name == vpc_tile"] {
+  foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "INF" || $slack >= [slew_margin $pin]} {
+      continue
+    }
+    incr short_inputs
+    set name [get_full_name $pin]
+    set before $slack
+    for {set step 0} {$step < 2 && [get_property $pin slack_max] < [slew_margin $pin]} {incr step} {
+      set swapped {}
+      foreach cell [data_cells $pin] {
+        if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [get_property $cell ref_name] -> stem variant]} {
+          continue
+        }
+        set next [lindex $variants [expr {[lsearch -exact $variants $variant] + 1}]]
+        if {$next ne ""} {
+          lappend swapped [list [get_full_name $cell] [get_property $cell ref_name]]
+          replace_cell $cell ${stem}$next
+        }
+      }
+      if {![llength $swapped] || ![slack_kept]} {
+        foreach entry $swapped {
+          replace_cell [lindex $entry 0] [lindex $entry 1]
+        }
+        break
+      }
+      incr path_swaps [llength $swapped]
+    }
+    utl::info FLW 1044 [format "slew margin: %s slack %.1f to %.1f ps, margin %.1f ps, slew %.1f ps at SS" \
+      $name $before [get_property $pin slack_max] [slew_margin $pin] [get_property $pin slew_max]]
+  }
+}
+utl::info FLW 1045 "slew margin: $short_inputs tile inputs short of their margin, $path_swaps cells swapped"
+
+# clock spread trim
+# The second round's trim swaps only pads and only while a swap narrows the
+# spread, and on the run of attempt six five F0 groups lay within 2 ps of
+# the latest (+20.3 ps at SS) while the earliest O gates had no slower
+# variant left, so the spread stayed 34.6 ps at SS. Here every group more
+# than target after the earliest, at either corner, gets its pad (or, for a
+# gate group without one, its own gate) swapped for a faster variant, and
+# the earliest group a slower one, while that lowers the total excess and
+# no slack at either corner turns negative.
+source /opt/signoff/sdc.tcl
+source $::env(TOP_FLOW_DIR)/port_skew.tcl
+set ::port_skew::estimate 0
+::port_skew::read_insertion
+::port_skew::collect
+set target 28e-12
+
+# {corner {earliest {group error} ...}} with the groups latest first
+proc ranking {} {
+  set errors [::port_skew::measure]
+  set result {}
+  foreach corner {slow fast} {
+    set ranked [lsort -real -decreasing -index 1 [lmap group $::port_skew::groups {
+      list [lindex $group 0] [dict get $errors $corner [lindex $group 0]]
+    }]]
+    dict set result $corner $ranked
+  }
+  return $result
+}
+
+# the sum over both corners of each group's lateness beyond target after the
+# earliest group
+proc excess {ranking} {
+  set sum 0.0
+  dict for {corner ranked} $ranking {
+    set earliest [lindex $ranked end 1]
+    foreach entry $ranked {
+      set sum [expr {$sum + max(0.0, [lindex $entry 1] - $earliest - $::target)}]
+    }
+  }
+  return $sum
+}
+
+proc spread {ranking corner} {
+  set ranked [dict get $ranking $corner]
+  expr {([lindex $ranked 0 1] - [lindex $ranked end 1]) * 1e12}
+}
+
+# the cell whose variant moves the group: its pad, else a gate group's gate
+proc trim_cell {name} {
+  lassign [lsearch -exact -inline -index 0 $::port_skew::groups $name] name kind object
+  set pad [::port_skew::own_pad [::port_skew::clock_pin $kind $object]]
+  if {$pad ne ""} {
+    return $pad
+  }
+  if {$kind eq "gate"} {
+    return $object
+  }
+  return ""
+}
+
+set ranking [ranking]
+set before [list [spread $ranking slow] [spread $ranking fast]]
+set trims 0
+for {set pass 0} {$pass < 10 && [excess $ranking] > 0} {incr pass} {
+  set candidates {}
+  dict for {corner ranked} $ranking {
+    set earliest [lindex $ranked end 1]
+    foreach entry $ranked {
+      if {[lindex $entry 1] - $earliest > $target} {
+        lappend candidates [list [lindex $entry 0] 1]
+      }
+    }
+    lappend candidates [list [lindex $ranked end 0] -1]
+  }
+  set improved 0
+  foreach candidate [lsort -unique $candidates] {
+    lassign $candidate name direction
+    set cell [trim_cell $name]
+    if {$cell eq "" || ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$cell getMaster] getName] -> stem variant]} {
+      continue
+    }
+    set index [expr {[lsearch -exact $variants $variant] + $direction}]
+    if {$index < 0 || $index >= [llength $variants]} {
+      continue
+    }
+    set old [[$cell getMaster] getName]
+    set new $stem[lindex $variants $index]
+    replace_cell [$cell getName] $new
+    set trial [ranking]
+    if {[excess $trial] < [excess $ranking] - 0.1e-12 && [slack_kept]} {
+      utl::info FLW 1042 [format "trim: %s of %s from %s to %s, spread %.1f ps slow, %.1f ps fast" \
+        [$cell getName] $name $old $new [spread $trial slow] [spread $trial fast]]
+      set ranking $trial
+      set improved 1
+      incr trims
+    } else {
+      replace_cell [$cell getName] $old
+    }
+  }
+  if {!$improved} {
+    break
+  }
+}
+utl::info FLW 1043 [format "trim: %d cells swapped, spread %.1f to %.1f ps slow, %.1f to %.1f ps fast" $trims \
+  [lindex $before 0] [spread $ranking slow] [lindex $before 1] [spread $ranking fast]]
+
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

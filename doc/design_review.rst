@@ -17,8 +17,10 @@ T7 was found at sign-off. The second and third attempts at the trunk were
 reviewed from the requirements and the changed specification, and their
 findings are C1 to C7 (``runs/catbird_vpc_trunk_attempts.rst``). C8 and C9
 were found by runs: C8 by a trial of the second repair round, C9 at sign-off
-of the whole sign-off run. C10 was found by flat timing on that run, and C11
-by a reading of its flat timing against the specification's clock aim.
+of the whole sign-off run of release 1.1, which the statuses call the whole
+sign-off run. C10 was found by flat timing on that run, and C11 by a reading
+of its flat timing against the specification's clock aim. Attempt six is the
+whole sign-off run of release 1.2.
 
 ======= ======================================== ======== ============================================ ============================================= ===============
 Finding Failing case                             Severity Fix                                          Covered by                                    Status
@@ -82,7 +84,7 @@ G4      Six processes on six gated clocks wrote  minor    Each lane has its own 
         flops after feed_samples
 G5      Comments still described one gate a      minor    Comments corrected.                          reading                                       done
         slice and sixteen gates of F0 and O
-T1      Tile inputs take slews that the tile's   serious  Write a max_transition at the slew the tile  flat timing; a slew check of the tile pins     passes at sign-off of the whole sign-off run: 0 tile inputs over 320 ps, worst 311.3 ps at SS after round eco3 (C9)
+T1      Tile inputs take slews that the tile's   serious  Write a max_transition at the slew the tile  flat timing; a slew check of the tile pins     passes at sign-off of attempt six: 0 pins over 320 ps, worst 298.7 ps at SS
         view ignores: it has no max_transition            was closed with on every input of the tile's
         and scalar setup arcs. On the base run            views, so that the top's repair buffers
         1,297 of 2,104 tile input pins were over          those nets. Not done: the views are inputs
@@ -114,7 +116,7 @@ T7      The trunk names each buffer and its net  serious  The repair round renam
         nodes read as the buffer's pins                   should name its nets apart.
         (STA-1652) and 74 nets lost their
         parasitics at sign-off
-C1      The views' 320 ps input limit is the     medium   Flat timing is the guard for those nets; a   flat timing; slew histogram of the tile pins  open; flat setup -24.5 ps at SS into tile 0's window at 191 ps of slew, which the top's sign-off passes
+C1      The views' 320 ps input limit is the     medium   Flat timing is the guard for those nets; a   flat timing; slew histogram of the tile pins  open; round eco3 swaps paths short of a slew margin (one input in attempt six), flat setup into the tiles +31.9 ps at SS
         kit's table limit, not the slew at which          limit from the tile's own slack loss against
         the tile was closed (about 20 ps), so             input slew is not derived.
         nets between 200 and 320 ps (942 of
@@ -129,7 +131,7 @@ C3      A rule of twice the width on every layer serious  Twice the spacing only
         gives the trunk's pin escapes and M4 to                                                        after 53 iterations, all on trunk nets
         M6 jogs shapes the rules take only as
         rectangles
-C4      The second repair round still lifts W's  minor    The specification names these lifts as the   flat timing W into tile 0; sign-off port skew open; no lift was made in the whole sign-off run, W into tile 0 +115.3 ps flat
+C4      The second repair round still lifts W's  minor    The specification names these lifts as the   flat timing W into tile 0; sign-off port skew open; attempt six's round eco2 lifted W's gate once, W into tile 0 +115.1 ps flat
         gate, feed_valid and out_valid on the             exception, judged after routing by flat
         extraction, where the new wire counts as          timing and port skew.
         unloaded
@@ -144,7 +146,7 @@ C7      Hold buffers at the tree stage rose from medium   Cause not found; the s
         (attempt three) with as many failing
         endpoints, the worst -111 ps at an F0
         lane's scan input
-C8      The second repair round's balance took   medium   The round times each existing pad on the     check-clock on the last round of the whole    fixed; check-clock 27.1 ps at SS and 21.0 ps at FF on round eco3
+C8      The second repair round's balance took   medium   The round times each existing pad on the     check-clock on the last round of the whole    fixed; check-clock 27.1 ps at SS on release 1.1; attempt six trims in round eco3 (27.7 ps)
         back pads by their guessed delay (20 ps           extraction, judges groups against the middle sign-off run
         at SS) from groups 11 to 16 ps late; the          of their range, and trims the spread by Vt
         pads were worth 23 to 37 ps, and the              swaps of pads, which keep their wires.
@@ -153,14 +155,14 @@ C9      A repair round times the nets that it    medium   Round eco3 times the t
         makes as unloaded wires, so a repeater            extraction and swaps the driver of any input
         net into tile 0 (xchg_in[4]) came out             over 304 ps for a faster Vt variant.
         at 330.3 ps against the views' 320 ps
-C10     H's 120 registers hung below their gate  serious  H's gate joins the port balance, sized ICGx3 tree-stage balance log (FLW-0983); flat       STATUS_C10
+C10     H's 120 registers hung below their gate  serious  H's gate joins the port balance, sized ICGx3 tree-stage balance log (FLW-0983); flat       fixed; flat setup into the tiles +31.9 ps at SS; clock slew at H 58.6 ps at TT (limit 60)
         on a local tree of three levels and an            at the centre of its registers with one      timing on the last round
         ICGx1, which no balance timed, so on              level of leaf buffers, and a lift may climb
         release 1.1 they were clocked 86 ps               onto the tree builder's root nets (attempt
         after the mean at SS and flat setup from          six).
         history[114] into tile 0 failed by 24.5
         ps
-C11     Flat timing judged the spread over every minor    The 30 ps aim is judged on the top's groups  check-clock; flat timing's arrival report     STATUS_C11
+C11     Flat timing judged the spread over every minor    The 30 ps aim is judged on the top's groups  check-clock; flat timing's arrival report     changed; check-clock 27.7 ps at SS, flat spread 59.8 ps reported
         port register against 30 ps, tiles' own           and each tile's pin plus insertion (check-
         included, though no top tree can narrow           clock), and flat timing reports the spread
         the signed-off tile's own spread (56.4            over every port register, H as a group of

@@ -49,7 +49,7 @@ synthesis came nearest the estimate of 26,000 cells a tile (24,617 cells at 2
 and 31,385 at 3, with scan flops). The RTL builds at both values.
 
 The top's own logic was planned at about 11,000 cells. With its function
-complete it synthesizes to 5,853 cells, and 11,356 are placed once the tree,
+complete it synthesizes to 5,853 cells, and 10,823 are placed once the tree,
 repair and hold buffers are added (repair round eco3 of the whole sign-off
 run). The planned size is corrected to the measured one; the logic is neither
 padded nor cut to meet the estimate.
@@ -272,7 +272,12 @@ narrows. The variants differ only in their implant layers, so a swapped pad
 keeps its place and its nets keep their wires. A last round times the tile
 inputs on the second round's extraction and gives the driver of any input
 over 304 ps (the views' limit less 5%) a faster Vt variant, because the
-rounds time the nets that they make as unloaded wires. The one exception is
+rounds time the nets that they make as unloaded wires. The same round gives
+every cell of the worst data path into a tile input whose setup slack is
+less than a quarter of its slew above 20 ps a faster Vt variant, because the
+views' arcs hold only near the slew at which the tile was closed, and it
+trims the clock spread by Vt swaps of the pads or, for a gate without a pad,
+of the gate itself, while every slack stays positive. The one exception is
 the second round's lift of W's gate, H's gate, ``feed_valid`` and
 ``out_valid`` while they are more than 15 ps late, which flat timing and
 sign-off's port skew judge after routing. Port budgets count from that mean. The groups of F0 and O

@@ -4,11 +4,12 @@ Top: clock spread, attempts two to five
 The first trunk run (``catbird_vpc_trunk.rst``) was signed off on round eco2,
 but its clock arrival missed the specification's 30 ps aim: F0, O, the free
 port registers and each tile's pin plus insertion spread 63.1 ps at SS and
-37.8 ps at FF (``make check-clock``). Four further attempts were made on
+37.8 ps at FF (``make check-clock``). Five further attempts were made on
 the trunk. Attempts two to four were trials, and release 1.0 is built from
 the first trunk run's scripts. Attempt five is the whole sign-off run from an
 empty build folder (``catbird_vpc_signoff_run.rst``), which carries attempt
-four's scripts and a changed second repair round.
+four's scripts and a changed second repair round. Attempt six mends the clock
+of the history register H, which failed flat timing in attempt five.
 
 Cause
 -----
@@ -186,6 +187,67 @@ into tile 0, ``catbird_vpc_signoff_run.rst``) left the clock alone.
 The spread meets the aim at both corners, and the whole top was signed off
 on this database. The trim's 26.8 ps at SS on eco2's extraction came out
 27.1 ps once routed and extracted again.
+
+Attempt six (commits c327e9d to ab69ff9)
+----------------------------------------
+
+Attempt five failed flat setup by 24.5 ps at SS from ``u_feeder/history[114]``
+into tile 0's window. H's 120 registers hung below their gate on a local tree
+of three levels and an ICGx1, and the port balance did not time that gate.
+The whole design was rebuilt from an empty build folder on a new machine,
+and the tree stage was tried four times on the same placement:
+
+======================================== ================ ============= ========
+Tree stage                               H from the mean  spread        setup
+                                         SS, FF           SS, FF        SS
+======================================== ================ ============= ========
+H among the balance's groups             +57.6, +35.5 ps  76.0, 54.2 ps -0.2 ps
+lifts onto the tree builder's root nets  +22.4, +13.3 ps  33.5, 37.2 ps -0.2 ps
+H's gate without a tree (net not typed   +62.2, +29.3 ps  83.1, 43.7 ps +2.5 ps
+as clock, so the leaf mend skipped it)
+H's gate without a tree, leaf buffers    +4.0, +2.6 ps    26.7, 40.4 ps -6.8 ps
+======================================== ================ ============= ========
+
+The lift had refused every net with a non-default rule, and the tree
+builder gives its root nets one (``CTS_NDR_29``), so H's gate could not move.
+With lifts allowed it reached its branch's root, where a session on the
+second trial's database still read, at SS::
+
+    u_feeder/u_history_gate/u_icg/CLK       366.0 ps
+    u_feeder/u_history_gate/u_icg/GCLK      409.9 ps
+    u_feeder/history[114]$_SDFF_PN0_/CLK    512.0 ps
+
+H's gate now drives its registers through one level of leaf buffers, and is
+sized ICGx3 at their centre (FLW-0975: six buffers). The last trial's -6.8 ps
+is ``in_valid`` to the enables of F0 slice 0, whose budget now counts from a
+register of H, which is nearest the mean. The base route gave +17.3 ps at SS.
+
+On the routed top, rounds eco and eco2 kept H within 5.4 ps of the mean.
+Flat timing on round eco3 as it then stood still failed, by 27.5 ps, on the
+same path. The clock was mended (launch 427.5 ps, capture 454.7 ps), but the
+data path crosses about 480 um from H to tile 0 through four placement
+buffers at 154 to 205 ps of slew, and the first buffer inside tile 0 took
+82.4 ps at 204 ps. The top timed the path at +30.7 ps. Round eco3 now swaps
+every cell of such a path one Vt step faster wherever a tile input's slack is
+less than a quarter of its slew above 20 ps (FLW-1044: one input, six cells,
++30.7 to +128.1 ps in the top's view).
+
+check-clock on that database failed at 33.9 ps at SS (20.0 ps at FF). Five
+F0 groups lay within 2 ps of the latest, which had no pad, and the earliest
+O gates had no slower variant left, so the second round's trim swapped
+nothing. Round eco3's own trim swaps a group's pad or, without one, its
+gate::
+
+    trim: ecopad_19 of u_feeder/g_slice[1].g_lane[5].u_gate/u_icg from BUFx2_ASAP7_75t_R to BUFx2_ASAP7_75t_L, spread 33.4 ps slow, 20.0 ps fast
+    trim: u_feeder/g_slice\[2\].g_lane\[5\].u_gate/u_icg of u_feeder/g_slice[2].g_lane[5].u_gate/u_icg from ICGx3_ASAP7_75t_R to ICGx3_ASAP7_75t_L, spread 32.5 ps slow, 20.0 ps fast
+    trim: 15 cells swapped, spread 33.9 to 27.7 ps slow, 20.0 to 20.0 ps fast
+
+The whole design was then signed off on round eco3 (SIGNOFF PASS at both
+levels, ``catbird_vpc_signoff_run.rst``). check-clock gave 27.7 ps at SS and
+20.0 ps at FF over 67 groups, and flat timing passed, with +31.9 ps into the
+tiles at SS and +3.6 ps at worst (``in_valid`` to F0 slice 0's gates). The
+clock slew at H's registers is 58.6 ps at TT against sign-off's 60 ps,
+because one of H's six leaf buffers drives 60 registers.
 
 Tree stage
 ----------

@@ -33,3 +33,6 @@ catbird_vpc_trunk3_route,final,14.7,0.0,1.2,0,0,1363.2,10990,attempt three route
 catbird_vpc_trunk4_eco,final,13.8,0.0,8.1,0,0,1385.2,11270,attempt four (8f0fbbe): one repair round on attempt three that takes back the tree stage's pads; clock spread 30.8 ps SS (aim 30) 21.0 ps FF; not signed off
 catbird_vpc_signoff_eco2,final,17.6,0.0,14.2,0,0,1391.5,11356,whole sign-off run (1943a17 to 05db0d8): round eco2 with measured pads and a Vt trim of three pads; sign-off failed electrical on u_tile[0]/xchg_in[4] at 330.3 ps SS (views limit 320)
 catbird_vpc_signoff_eco3,signoff,9.3,0.0,14.2,0,0,1391.8,11356,whole sign-off run at 05db0d8: round eco3 swapped that pin's driver to SLVT (311.3 ps); SIGNOFF PASS 29 checks; port skew 17.4 ps SS
+catbird_vpc_six_cts,cts,-6.8,-32.2,14.4,,,,,attempt six (9c3ca26): H's gate balanced with leaf buffers and lifts onto the tree builder's roots; H +4.0 ps SS +2.6 ps FF from the mean; 2138 hold buffers; spread 26.7 ps SS 40.4 ps FF by estimate
+catbird_vpc_six_base,final,17.3,0.0,2.0,0,,,,attempt six base route: global route 0 overflow
+catbird_vpc_six_eco3,signoff,19.4,0.0,14.4,0,0,1349.6,10823,whole sign-off run at ab69ff9: round eco3 slew margin (6 cells on H's bit 114 into tile 0) and clock trim (15 cells); SIGNOFF PASS 29 checks; port skew 15.2 ps SS; check-clock 27.7 ps SS 20.0 ps FF; flat timing passes (+3.6 ps SS)

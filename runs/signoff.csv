@@ -4,19 +4,19 @@ catbird_vpc,bench_latency_cycles,10
 catbird_vpc,bench_throughput_pct,100
 catbird_vpc,bench_traffic_end_ns,2436
 catbird_vpc,bench_traffic_start_ns,628
-catbird_vpc,cell_area_um2,1391.78
+catbird_vpc,cell_area_um2,1349.57
 catbird_vpc,core_area_um2,117398
 catbird_vpc,die_area_um2,119387
 catbird_vpc,excepted_endpoints,1292
 catbird_vpc,exceptions,13
-catbird_vpc,hold_slack_ns,0.014237
+catbird_vpc,hold_slack_ns,0.014381
 catbird_vpc,max_delays_ns,0.9
 catbird_vpc,period_ns,0.9035
-catbird_vpc,power_mw,111.993
-catbird_vpc,setup_slack_ns,0.00933
+catbird_vpc,power_mw,111.71
+catbird_vpc,setup_slack_ns,0.01943
 catbird_vpc,synth_cells,5893
 catbird_vpc,timed_endpoints,12083
-catbird_vpc,wire_length_um,338647
+catbird_vpc,wire_length_um,338587
 vpc_tile,bench_cycles,2000
 vpc_tile,bench_latency_cycles,10
 vpc_tile,bench_throughput_pct,100

@@ -18,9 +18,10 @@ reviewed from the requirements and the changed specification, and their
 findings are C1 to C7 (``runs/catbird_vpc_trunk_attempts.rst``). C8 and C9
 were found by runs: C8 by a trial of the second repair round, C9 at sign-off
 of the whole sign-off run of release 1.1, which the statuses call the whole
-sign-off run. C10 was found by flat timing on that run, and C11 by a reading
-of its flat timing against the specification's clock aim. Attempt six is the
-whole sign-off run of release 1.2.
+sign-off run. C10 was found by flat timing on that run. The fix of attempt
+six, the whole sign-off run of release 1.2, was reviewed from the
+requirements and the changed specification, and its findings are C11 to
+C15.
 
 ======= ======================================== ======== ============================================ ============================================= ===============
 Finding Failing case                             Severity Fix                                          Covered by                                    Status
@@ -167,4 +168,20 @@ C11     Flat timing judged the spread over every minor    The 30 ps aim is judge
         included, though no top tree can narrow           clock), and flat timing reports the spread
         the signed-off tile's own spread (56.4            over every port register, H as a group of
         ps at SS on release 1.1)                          its own.
+C12     The specification still said the trunk   minor    Specification corrected to the scripts.      reading of the specification against          fixed
+        is routed at twice the width and that                                                          clock_trunk.tcl
+        the F0 fit stops the tree stage at 15
+        ps, where the scripts use twice the
+        spacing and 25 ps
+C13     H now launches about 60 ps earlier into  medium   Flat hold at FF is the guard.                flat timing hold at SS and FF on the last     passes; flat hold +10.0 ps at FF, into the tiles +10.0 ps
+        tiles 0 to 2, and the top's hold repair                                                        round
+        sees only the tile's scalar hold arcs
+C14     The balance judges H by its registers'   minor    Flat timing reports H's registers as a group flat timing arrival report; tree-stage log    open; H spreads 26.9 ps at SS, six leaf buffers, one of them with 60 registers
+        mean, and the leaf mend acts only above           with their range; the mend's log names H's   (FLW-0975)
+        50 ps of slew, so H's own spread and its          net.
+        leaf buffers are not checked
+C15     With lifts allowed onto the tree         minor    Stated in the specification; flat timing and flat timing W into tile 0; sign-off port skew passes; W into tile 0 +115.1 ps, port skew 15.2 ps at SS
+        builder's root nets, the second round's           port skew judge the result.
+        lift of W's gate, feed_valid and
+        out_valid can climb onto them too
 ======= ======================================== ======== ============================================ ============================================= ===============

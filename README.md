@@ -79,8 +79,8 @@ them. Figures that rest on the SRAM's typical-only view are estimates.
 - The tile's scalar Liberty arcs stay optimistic for slow inputs. Round eco3
   guards only the paths whose slack is under a quarter of their slew above
   20 ps, an estimate that flat timing judges (review C1).
-- Review findings still open in `doc/design_review.rst`: C1, C4, C6, C7 and
-  T6. C7 is the rise of hold buffers at the tree stage, whose cause was not
+- Review findings still open in `doc/design_review.rst`: C1, C4, C6, C7, C14
+  and T6. C7 is the rise of hold buffers at the tree stage, whose cause was not
   found (2,138 in this run against 889 on the first trunk run).
 - The run was made in pieces (`runs/catbird_vpc_signoff_run.rst`).
   `make signoff` from an empty build folder has not run in one piece.

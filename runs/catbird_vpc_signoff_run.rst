@@ -75,7 +75,9 @@ scan shift, targets, abstracts    pass                    pass
 reset simulation                  pass                    pass
 ================================= ======================= ========================
 
-Sign-off excerpts are in ``catbird_vpc_signoff_excerpt.txt`` and
+``signoff run --release`` on the same build folder afterwards gave SIGNOFF
+PASS at both levels, 28 checks for the tile and 30 for the top. Sign-off
+excerpts are in ``catbird_vpc_signoff_excerpt.txt`` and
 ``vpc_tile_signoff_excerpt.txt``, and the figures in ``signoff.csv``. The
 project's checks on eco3::
 

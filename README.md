@@ -20,6 +20,8 @@ pieces while the clock of the history register was fixed. The last piece is
 one `make signoff SIGNOFF_RECORD=--record` at commit `ab69ff9`, which kept
 the earlier stages by their content stamps, rebuilt the hand-off and ran
 both sign-offs and every check (`runs/catbird_vpc_signoff_run.rst`).
+`signoff run --release` on the same databases passes at both levels (tile 28
+checks, top 30).
 
 **RTL freeze.** The RTL was frozen at commit `e18f84d`. The tile's
 synthesized netlist, with every flop counted as its scan twin, has 24,520

@@ -142,11 +142,11 @@ C5      A lift can climb onto a trunk net,       minor    No lift onto a net wit
 C6      The west branch's own buffer loads the   minor    Accepted and stated.                         check-clock on a routed top                   open
         net above taps 0 and 1 with one more
         BUFx12 input, about 1 ps
-C7      Hold buffers at the tree stage rose from medium   Cause not found; the shared new placement is tree-stage logs of both attempts              open
-        889 to 2,049 (attempt two) and 2,577              suspected.
-        (attempt three) with as many failing
-        endpoints, the worst -111 ps at an F0
-        lane's scan input
+C7      Hold buffers at the tree stage rose from medium   Cause found on release 1.2's placement: the  tree-stage replays on release 1.2's placement open; the delay cells took 1,176 cells for the same 1,315 endpoints, tree stage only
+        889 to 2,049 (attempt two) and 2,577              sample inputs' hold check (1,029 buffers)    (hold buffers record)
+        (attempt three) with as many failing              and scan hops short of the 15 ps margin
+        endpoints, the worst -111 ps at an F0             (474). Proposed: free the kit's hold delay
+        lane's scan input                                 cells for the tree stage's repair.
 C8      The second repair round's balance took   medium   The round times each existing pad on the     check-clock on the last round of the whole    fixed; check-clock 27.1 ps at SS on release 1.1; attempt six trims in round eco3 (27.7 ps)
         back pads by their guessed delay (20 ps           extraction, judges groups against the middle sign-off run
         at SS) from groups 11 to 16 ps late; the          of their range, and trims the spread by Vt

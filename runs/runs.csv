@@ -36,3 +36,5 @@ catbird_vpc_signoff_eco3,signoff,9.3,0.0,14.2,0,0,1391.8,11356,whole sign-off ru
 catbird_vpc_six_cts,cts,-6.8,-32.2,14.4,,,,,attempt six (9c3ca26): H's gate balanced with leaf buffers and lifts onto the tree builder's roots; H +4.0 ps SS +2.6 ps FF from the mean; 2138 hold buffers; spread 26.7 ps SS 40.4 ps FF by estimate
 catbird_vpc_six_base,final,17.3,0.0,2.0,0,,,,attempt six base route: global route 0 overflow
 catbird_vpc_six_eco3,signoff,19.4,0.0,14.4,0,0,1349.6,10823,whole sign-off run at ab69ff9: round eco3 slew margin (6 cells on H's bit 114 into tile 0) and clock trim (15 cells); SIGNOFF PASS 29 checks; port skew 15.2 ps SS; check-clock 27.7 ps SS 20.0 ps FF; flat timing passes (+3.6 ps SS)
+catbird_vpc_c7_replay,cts,-6.8,-32.2,,,,,,tree stage of release 1.2 replayed on its placement up to the hold repair (2 threads): 1315 hold endpoints and 2138 buffers; sample inputs took 1029 and scan hops inside one gate 474
+catbird_vpc_c7_delay_cells,cts,,,,,,,,same replay with HB1xp67 to HB4xp67 freed for the repair alone: 1176 cells for the 1315 endpoints (120.0 um2 against 155.9); not routed

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 
 # Stages are keyed on content, not dates, because a fresh checkout gives every
-# file a new date while build/ is kept from an earlier session.
+# file a new date while build/ is kept from an earlier session. Paths inside
+# the project are keyed relative to its root, so that a checkout in another
+# folder keeps the stamps too.
 
 import argparse
 import hashlib
@@ -13,6 +15,8 @@ import sys
 
 import yaml
 
+PROJECT_DIR = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
 
 def file_digest(path):
     digest = hashlib.sha256()
@@ -20,6 +24,13 @@ def file_digest(path):
         for chunk in iter(lambda: handle.read(1 << 20), b""):
             digest.update(chunk)
     return digest.hexdigest()
+
+
+def key_path(path):
+    path = os.path.abspath(path)
+    if os.path.commonpath([path, PROJECT_DIR]) == PROJECT_DIR:
+        return os.path.relpath(path, PROJECT_DIR)
+    return path
 
 
 def config_lines(path, stage):
@@ -66,7 +77,7 @@ def main():
     for path in sorted(set(args.input)):
         if not os.path.isfile(path):
             sys.exit(f"stage_stamp: {args.stage}: input {path} is missing")
-        items["file " + path] = file_digest(path)
+        items["file " + key_path(path)] = file_digest(path)
     if args.config:
         for line in config_lines(args.config, args.stage):
             items["config " + line] = ""

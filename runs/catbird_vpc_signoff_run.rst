@@ -98,7 +98,9 @@ and the routed top of round eco3 in the README:
 Not done
 --------
 
-- ``make signoff`` from an empty build folder did not run in one piece.
+- ``make signoff`` from an empty build folder did not run in one piece here.
+  It did later, at tag ``v1.2``, with the same results
+  (``catbird_vpc_clean_run.rst``).
 - The clock slew at H's registers, 58.6 ps at TT, is within 1.4 ps of the
   limit: one leaf buffer drives 60 of the 120 registers.
 - The slew margin of round eco3 takes a quarter of the slew above 20 ps as

@@ -249,6 +249,69 @@ tiles at SS and +3.6 ps at worst (``in_valid`` to F0 slice 0's gates). The
 clock slew at H's registers is 58.6 ps at TT against sign-off's 60 ps,
 because one of H's six leaf buffers drives 60 registers.
 
+Attempt seven (commits 02daaa0 and 6b7904e, branch ``hold-cells``)
+-------------------------------------------------------------------
+
+Two changes at the tree stage, each first tried there on release 1.2's
+placement, then run together through the whole top from the tree stage to
+sign-off and the project's checks, beside the release's one-piece run
+(``catbird_vpc_clean_run.rst``):
+
+- The leaf mend caps a leaf buffer at 32 registers as well as 30 um of span
+  (review C14). H's 120 registers got seven leaf buffers instead of six, and
+  the fullest went from 60 to 30 registers. At the tree stage its estimated
+  clock slew at SS went from 69.8 to 39.2 ps and H's arrival range from 21.6
+  to 8.0 ps.
+- The tree stage frees the kit's hold delay cells (HB1xp67 to HB4xp67) for
+  its one hold repair (review C7, ``catbird_vpc_hold_buffers.rst``)::
+
+      [INFO RSZ-0046] Found 1315 endpoints with hold violations.
+      [INFO RSZ-0032] Inserted 1175 hold buffers.
+
+The top's sign-off passed every check but ``record``, which compares the
+figures with ``signoff.csv`` and fails on a changed design until the run is
+recorded (cell area 1,291.2 against 1,349.6 um2). Flat timing failed setup at
+SS in func mode, so the attempt is not merged::
+
+    flat_timing: func  slow worst_setup    setup -9.9 ps in group 'clk', from in_valid (clk) to u_feeder/g_slice[0].g_lane[0].u_gate/u_icg/ENA (clk), clock 427.4 ps at launch, 370.4 ps at capture
+    flat_timing: func  slow into_tiles     setup -5.4 ps in group 'clk', from u_feeder/history[114]$_SDFF_PN0_/QN (clk) to u_tile[0]/u_window/g_entry[17].sample[2]$_DFF_P_/D (clk)
+
+=================================== ================== ==================
+Figure (round eco3, SS unless noted) release 1.2        attempt seven
+=================================== ================== ==================
+hold buffers at the tree stage      2,138              1,175
+top cells placed                    10,829             9,550
+cell area                           1,349.6 um2        1,291.2 um2
+top setup, sign-off                 +19.4 ps           +3.9 ps
+top hold at FF, sign-off            +14.4 ps           +14.9 ps
+clock slew at TT (limit 60)         58.6 ps            30.8 ps
+H's arrival range (flat)            26.9 ps            12.3 ps
+check-clock at SS, FF               27.7, 20.0 ps      28.5, 20.6 ps
+flat setup                          +3.6 ps            -9.9 ps (fail)
+flat setup into the tiles           +31.9 ps           -5.4 ps (fail)
+flat hold at FF                     +10.0 ps           +9.0 ps
+power (workload, TT)                111.7 mW           111.3 mW
+=================================== ================== ==================
+
+Both changes did what they were made for: the clock slew at H halved, and
+1,279 fewer cells were placed. The new placement of repair cells moved the
+two thin paths of the release. ``in_valid`` to F0 slice 0's enables had
++3.6 ps of flat margin and now misses by 9.9 ps, against +3.9 ps in the
+top's own sign-off, whose port budget counts from a register of the top near
+the mean arrival, where flat timing counts from one inside the tiles
+(427.4 ps at SS). H's bit 114
+into tile 0 again misses flat timing, by 5.4 ps, while round eco3's slew
+margin found no tile input short of its margin::
+
+    [INFO FLW-1045] slew margin: 0 tile inputs short of their margin, 0 cells swapped
+
+So the quarter of the slew above 20 ps that round eco3 takes as the cost
+inside a tile is too small for this path (review C1). The next attempt
+should keep both changes and give the ``in_valid`` distribution a designed
+margin at the tree stage instead of what repair leaves, and derive the slew
+margin from the tile's own slack loss against input slew. The trial was run
+at eight threads, as the flow is, so it repeats.
+
 Tree stage
 ----------
 

@@ -38,3 +38,6 @@ catbird_vpc_six_base,final,17.3,0.0,2.0,0,,,,attempt six base route: global rout
 catbird_vpc_six_eco3,signoff,19.4,0.0,14.4,0,0,1349.6,10823,whole sign-off run at ab69ff9: round eco3 slew margin (6 cells on H's bit 114 into tile 0) and clock trim (15 cells); SIGNOFF PASS 29 checks; port skew 15.2 ps SS; check-clock 27.7 ps SS 20.0 ps FF; flat timing passes (+3.6 ps SS)
 catbird_vpc_c7_replay,cts,-6.8,-32.2,,,,,,tree stage of release 1.2 replayed on its placement up to the hold repair (2 threads): 1315 hold endpoints and 2138 buffers; sample inputs took 1029 and scan hops inside one gate 474
 catbird_vpc_c7_delay_cells,cts,,,,,,,,same replay with HB1xp67 to HB4xp67 freed for the repair alone: 1176 cells for the 1315 endpoints (120.0 um2 against 155.9); not routed
+catbird_vpc_clean_4762e65,signoff,19.4,0.0,14.4,0,0,1349.6,10829,one-piece make signoff from an empty build folder at 4762e65 (3 h 58 min): SIGNOFF PASS at both levels; every project check passes; databases and figures equal to the pieced run of ab69ff9
+catbird_vpc_seven_cts,cts,-6.9,-32.7,14.8,,,,,attempt seven (branch hold-cells): leaf buffers capped at 32 registers and hold delay cells freed for the tree stage's repair; 1175 hold buffers; H's fullest leaf 30 registers
+catbird_vpc_seven_eco3,signoff,3.9,0.0,14.9,0,0,1291.2,9550,attempt seven whole top run: sign-off passes all but record (changed figures); clock slew 30.8 ps TT; check-clock 28.5 ps SS; flat setup fails -9.9 ps SS (in_valid to F0 slice 0) and -5.4 ps into tile 0; not merged

@@ -9,19 +9,18 @@ kernel-set store of two 128 x 64 SRAMs and an APB register block.
 
 ![Routed top level (round eco3 of the whole sign-off run): eight tiles in a row, SRAMs at the west end, F0 blue along the north band, O green along the south band, trunk buffers black, placement regions red](runs/catbird_vpc_final.png)
 
-**Status: release 1.2, signed off at both levels from an empty build folder,
-with every project check passing.** On a new machine with an empty build
-folder, both levels were rebuilt and ended SIGNOFF PASS for
-`signoff/vpc_tile.toml` and `signoff/catbird_vpc.toml` (signoff 1.6d), the
-top on repair round eco3. Flat timing across the hierarchy, the clock spread
-(27.7 ps at SS against the 30 ps aim), scan shift, the design targets, the
-hand-off abstracts and the reset simulation pass. The run was made in
-pieces while the clock of the history register was fixed. The last piece is
-one `make signoff SIGNOFF_RECORD=--record` at commit `ab69ff9`, which kept
-the earlier stages by their content stamps, rebuilt the hand-off and ran
-both sign-offs and every check (`runs/catbird_vpc_signoff_run.rst`).
-`signoff run --release` on the same databases passes at both levels (tile 28
-checks, top 30).
+**Status: release 1.2, signed off at both levels by one `make signoff` from
+an empty build folder, with every project check passing.** A fresh clone of
+commit `4762e65` (tag `v1.2`), with `build/` linked to an empty folder, ran
+`make signoff SIGNOFF_RECORD=--record` in one piece in 3 h 58 min. It ended
+SIGNOFF PASS for `signoff/vpc_tile.toml` and `signoff/catbird_vpc.toml`
+(signoff 1.6d), the top on repair round eco3, and flat timing across the
+hierarchy, the clock spread (27.7 ps at SS against the 30 ps aim), scan
+shift, the design targets, the hand-off abstracts and the reset simulation
+passed (`runs/catbird_vpc_clean_run.rst`). It reproduced the release's
+pieced run (`runs/catbird_vpc_signoff_run.rst`, design at commit `ab69ff9`)
+exactly. `signoff run --release` passes at both levels (tile 28 checks, top
+30).
 
 **RTL freeze.** The RTL was frozen at commit `e18f84d`. The tile's
 synthesized netlist, with every flop counted as its scan twin, has 24,520
@@ -32,8 +31,9 @@ top's sign-off report: F0 has one clock gate a lane instead of one a slice
 
 ## Targets and results
 
-Figures come from the whole sign-off run at commit `ab69ff9`
-(`runs/catbird_vpc_signoff_run.rst`): the sign-off of both levels
+Figures come from the one-piece sign-off run at commit `4762e65`
+(`runs/catbird_vpc_clean_run.rst`), which gave the same figures as the
+pieced run at `ab69ff9`: the sign-off of both levels
 (`runs/vpc_tile_signoff_excerpt.txt`, `runs/catbird_vpc_signoff_excerpt.txt`,
 `runs/signoff.csv`) and the project's checks that `make signoff` runs after
 them. Figures that rest on the SRAM's typical-only view are estimates.
@@ -75,17 +75,22 @@ them. Figures that rest on the SRAM's typical-only view are estimates.
 ## Open items
 
 - Clock slew at the registers of H is 58.6 ps at TT against sign-off's 60 ps.
-  One of H's six leaf buffers drives 60 of its 120 registers (review C10).
+  One of H's six leaf buffers drives 60 of its 120 registers (review C14).
 - Flat setup has 3.6 ps of margin at SS on `in_valid` to the enables of F0
   slice 0. The top's own sign-off reads +19.4 ps on the same path.
 - The tile's scalar Liberty arcs stay optimistic for slow inputs. Round eco3
   guards only the paths whose slack is under a quarter of their slew above
   20 ps, an estimate that flat timing judges (review C1).
+- The top's tree stage inserts 2,138 hold buffers. Most go to the sample
+  inputs' hold check and to scan hops short of the flow's 15 ps margin
+  (review C7, `runs/catbird_vpc_hold_buffers.rst`).
 - Review findings still open in `doc/design_review.rst`: C1, C4, C6, C7, C14
-  and T6. C7 is the rise of hold buffers at the tree stage, whose cause was not
-  found (2,138 in this run against 889 on the first trunk run).
-- The run was made in pieces (`runs/catbird_vpc_signoff_run.rst`).
-  `make signoff` from an empty build folder has not run in one piece.
+  and T6.
+- Attempt seven, on branch `hold-cells`, caps a leaf buffer at 32 registers
+  and frees the kit's hold delay cells for the tree stage's repair. Its whole
+  top run took the clock slew at H to 30.8 ps and the placed cells to 9,550,
+  but flat setup failed at SS (-9.9 ps on `in_valid`, -5.4 ps into tile 0),
+  so it is not merged (`runs/catbird_vpc_trunk_attempts.rst`).
 
 ## Documents
 

@@ -259,7 +259,8 @@ sign-off and the project's checks, beside the release's one-piece run
 
 - The leaf mend caps a leaf buffer at 32 registers as well as 30 um of span
   (review C14). H's 120 registers got seven leaf buffers instead of six, and
-  the fullest went from 60 to 30 registers. At the tree stage its estimated
+  the fullest went from 60 to 30 registers. At the tree stage (the cap alone
+  at four threads, against the release's stage at eight) its estimated
   clock slew at SS went from 69.8 to 39.2 ps and H's arrival range from 21.6
   to 8.0 ps.
 - The tree stage frees the kit's hold delay cells (HB1xp67 to HB4xp67) for
@@ -267,6 +268,20 @@ sign-off and the project's checks, beside the release's one-piece run
 
       [INFO RSZ-0046] Found 1315 endpoints with hold violations.
       [INFO RSZ-0032] Inserted 1175 hold buffers.
+
+The changed lines, against commit ``4762e65``::
+
+    # clock_leaves.tcl: split_sinks also splits a cluster of over leaf_sinks registers
+    variable leaf_sinks 32
+    if {($width + $height <= $leaf_span && [llength $sinks] <= $leaf_sinks) \
+        || [llength $sinks] < 2} {
+
+    # post_cts.tcl: around the tree stage's repair
+    set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* \
+      */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+    unset_dont_use $delay_cells
+    repair_timing_helper -max_buffer_percent 60
+    set_dont_use $delay_cells
 
 The top's sign-off passed every check but ``record``, which compares the
 figures with ``signoff.csv`` and fails on a changed design until the run is

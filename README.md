@@ -86,7 +86,7 @@ them. Figures that rest on the SRAM's typical-only view are estimates.
   (review C7, `runs/catbird_vpc_hold_buffers.rst`).
 - Review findings still open in `doc/design_review.rst`: C1, C4, C6, C7, C14
   and T6.
-- Attempt seven, on branch `hold-cells`, caps a leaf buffer at 32 registers
+- Attempt seven caps a leaf buffer at 32 registers
   and frees the kit's hold delay cells for the tree stage's repair. Its whole
   top run took the clock slew at H to 30.8 ps and the placed cells to 9,550,
   but flat setup failed at SS (-9.9 ps on `in_valid`, -5.4 ps into tile 0),

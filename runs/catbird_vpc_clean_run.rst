@@ -52,8 +52,11 @@ check-clock at SS, FF               27.7, 20.0 ps over 67 groups
 scan shift                          18 top chains, 2 tile chains, 0 cycles wrong
 =================================== ===================================
 
-Not done
---------
+Release bars
+------------
 
-``signoff run --release`` was not run again on this build folder. It passed
-on the pieced run's databases, which this run reproduced.
+``signoff run --release`` on this build folder afterwards, each with an
+``--out`` of its own::
+
+    SIGNOFF PASS vpc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS catbird_vpc: 30 passed; not applicable: frozen, antenna, rebuilt, faults

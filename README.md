@@ -19,8 +19,8 @@ hierarchy, the clock spread (27.7 ps at SS against the 30 ps aim), scan
 shift, the design targets, the hand-off abstracts and the reset simulation
 passed (`runs/catbird_vpc_clean_run.rst`). It reproduced the release's
 pieced run (`runs/catbird_vpc_signoff_run.rst`, design at commit `ab69ff9`)
-exactly. `signoff run --release` passes at both levels (tile 28 checks, top
-30).
+exactly. `signoff run --release` on its build folder passes at both levels
+(tile 28 checks, top 30).
 
 **RTL freeze.** The RTL was frozen at commit `e18f84d`. The tile's
 synthesized netlist, with every flop counted as its scan twin, has 24,520

@@ -30,10 +30,19 @@ module vpc_feeder
   end
 
   // input samples, one gate per lane
-  // Each gate clocks only the eight registers of its lane, so that it sits
-  // among them and clocks them without a tree. A gate of a whole slice
-  // needed a tree below it and was clocked too early for the in_valid
-  // enable to reach the far end of the row.
+  // F0 loads on every edge and feed_valid alone carries the stream, so no
+  // enable has to cross the row from in_valid. The gates stay as the lanes'
+  // clock drivers. Their enable comes from registers, since a gate whose
+  // enable is tied high passes no edge in the flow's timing, and in reset it
+  // opens from the second edge on, to clear F0.
+  logic [1:0] in_reset;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    always_ff @(posedge clk) begin
+      in_reset[h] <= !rst_n[h];
+    end
+  end
+
   for (genvar t = 0; t < TILES; t++) begin : g_slice
     logic [SLICE_BITS-1:0] slice;
 
@@ -43,7 +52,7 @@ module vpc_feeder
 
       vpc_clock_gate u_gate (
         .clk        (clk),
-        .enable     (in_valid || !rst_n[t/HALF]),
+        .enable     (rst_n[t/HALF] || in_reset[t/HALF]),
         .test_enable(scan_en),
         .gated_clk  (lane_clk)
       );

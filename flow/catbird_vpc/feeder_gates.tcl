@@ -1,8 +1,7 @@
 # F0 has one gate a lane, left without a tree by the trunk. Each gate is
 # sized for its eight registers and placed at their centre, so that its clock
-# pin is within the gate's own delay of them and in_valid meets the input
-# budget at the far end of the row. A tree buffer found below a gate is
-# taken out.
+# pin is within the gate's own delay of them. A tree buffer found below a
+# gate is taken out.
 #
 # H's gate is sized and placed the same way at the centre of its 120
 # registers, and the leaf mend (clock_leaves.tcl) then gives them one level

@@ -181,7 +181,7 @@ TOP_$(1)_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 top-$(1): $(3)
 	$(STAMP) --stage route --stamp $(TOP_WORK)/stamps/$(1)/eco --config $(TOP_CONFIG) \
 	  --input $$(TOP_$(1)_FROM)/5_route.odb $$(TOP_$(1)_FROM)/5_route.sdc $$(TOP_$(1)_FROM)/6_final.spef \
-	  $(sort $(TOP_ECO_SCRIPT) $(4)) $(TOP_FLOW)/port_skew.tcl \
+	  $(sort $(TOP_ECO_SCRIPT) $(4)) $(TOP_FLOW)/port_skew.tcl $(TOP_VIEWS)/vpc_tile_slow.lib \
 	  --set $(TOP_SETTINGS) --tool $(TOOL_VERSIONS) \
 	  --output $$(TOP_$(1)_RESULTS)/5_route.odb $$(TOP_$(1)_RESULTS)/5_route.sdc \
 	  -- $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile top-do-$(1)

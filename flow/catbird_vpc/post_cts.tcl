@@ -81,9 +81,55 @@ source $::env(TOP_FLOW_DIR)/port_skew.tcl
 source $::env(PROJECT_DIR)/constraints/catbird_vpc.sdc
 estimate_parasitics -placement
 
+# tile inputs
+# The tile is timed at one input slew, and its views give each data pin that
+# slew as max_transition; the clock pins keep the kit's limit and hang on
+# the trunk, which repair leaves alone. Repair holds the nets into the tiles
+# to it at placement and again here, before and after the hold repair,
+# since the tree stage moves cells and its hold cells are weak drivers.
+source $::env(PROJECT_DIR)/flow/scripts/input_slew.tcl
+set ::tile_input_limit [view_input_limit]
+proc tile_input_slews {stage} {
+  set limit $::tile_input_limit
+  set worst 0.0
+  set over 0
+  set pins 0
+  foreach tile [get_cells -filter "ref_name == vpc_tile"] {
+    foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] eq "clk"} {
+        continue
+      }
+      incr pins
+      set slew [get_property $pin slew_max]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $limit} {
+        incr over
+      }
+    }
+  }
+  utl::info FLW 1052 [format "tile inputs %s: %d pins, worst slew %.1f ps, %d over %.0f ps" \
+    $stage $pins $worst $over $limit]
+  return $over
+}
+tile_input_slews "after the tree"
+repair_design_helper
+
 # Every hop of the scan chains needs hold buffers, more than the default
-# allowance of a fifth of the instances.
+# allowance of a fifth of the instances. The kit's hold delay cells, which
+# the platform bars, are freed for this repair alone: most hold misses here
+# are short (scan hops inside one gate group short of the 15 ps margin) or
+# long (the sample inputs, held from the mean arrival), and a delay cell
+# mends one with fewer cells than a chain of buffers (1,175 against 2,138
+# on the placement of release 1.2).
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* \
+  */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
 repair_timing_helper -max_buffer_percent 60
+set_dont_use $delay_cells
+if {[tile_input_slews "after hold repair"]} {
+  repair_design_helper
+  tile_input_slews "after a second repair"
+}
 detailed_placement
 check_placement -verbose
 global_connect

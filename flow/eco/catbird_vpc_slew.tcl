@@ -6,12 +6,15 @@ foreach corner {slow fast} {
 }
 
 # The repair rounds time their new nets as unloaded wires, so a net that a
-# round buffered can come out over the tile views' 320 ps input limit once
-# it is routed and extracted (u_tile[0]/xchg_in[4] at 330.3 ps at SS after
-# round eco2). Here each tile input over the limit less a margin gets its
-# driver swapped for a faster Vt variant. The variants differ only in their
-# implant layers, so every wire stays and the extraction stays valid.
-set limit 320.0
+# round buffered can come out over the tile views' input limit once it is
+# routed and extracted (u_tile[0]/xchg_in[4] at 330.3 ps at SS after round
+# eco2 of release 1.1, against 320 ps then). Here each tile data input over
+# the limit less a margin gets its driver swapped for a faster Vt variant.
+# The variants differ only in their implant layers, so every wire stays and
+# the extraction stays valid. The limit is the views' own, the slew at which
+# the tile is timed; the clock pin keeps the kit's limit and is not counted.
+source $::env(PROJECT_DIR)/flow/scripts/input_slew.tcl
+set limit [view_input_limit]
 set margin 0.05
 set variants {R L SL}
 
@@ -26,6 +29,9 @@ set over 0
 set swaps 0
 foreach tile [get_cells -filter "ref_name == vpc_tile"] {
   foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "clk"} {
+      continue
+    }
     set slew [get_property $pin slew_max]
     if {$slew <= $limit * (1 - $margin)} {
       continue
@@ -63,76 +69,6 @@ proc slack_kept {} {
   }
   return 1
 }
-
-# slow tile inputs
-# The views' setup arcs were taken near the 20 ps of slew at which the tile
-# was closed, and a slower input slows the first cells inside the tile. On
-# the run of attempt six the top timed H's bit 114 into tile 0 at +30.7 ps
-# while flat timing found -27.5 ps, with 204 ps of slew at the pin, where the
-# tile's first buffer took 82.4 ps. Each tile input whose setup slack is less
-# than a quarter of its slew above 20 ps gets every cell of its worst data
-# path, the launching register included, swapped one Vt step faster, again
-# while the slack stays short and no slack at either corner turns negative.
-# A quarter is an estimate, and flat timing judges the result.
-proc slew_margin {pin} {
-  expr {0.25 * max(0.0, [get_property $pin slew_max] - 20.0)}
-}
-
-proc data_cells {pin} {
-  set end [lindex [find_timing_paths -through $pin -path_delay max -group_path_count 1] 0]
-  set cells {}
-  # the path's pins from its end back to its start
-  foreach path_pin [[$end path] pins] {
-    set cell [get_cells -of_objects $path_pin]
-    if {[get_property $cell ref_name] eq "vpc_tile"} {
-      continue
-    }
-    if {[lsearch -exact $cells $cell] < 0} {
-      lappend cells $cell
-    }
-    if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
-      break
-    }
-  }
-  return $cells
-}
-
-set short_inputs 0
-set path_swaps 0
-foreach tile [get_cells -filter "ref_name == vpc_tile"] {
-  foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
-    set slack [get_property $pin slack_max]
-    if {$slack eq "INF" || $slack >= [slew_margin $pin]} {
-      continue
-    }
-    incr short_inputs
-    set name [get_full_name $pin]
-    set before $slack
-    for {set step 0} {$step < 2 && [get_property $pin slack_max] < [slew_margin $pin]} {incr step} {
-      set swapped {}
-      foreach cell [data_cells $pin] {
-        if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [get_property $cell ref_name] -> stem variant]} {
-          continue
-        }
-        set next [lindex $variants [expr {[lsearch -exact $variants $variant] + 1}]]
-        if {$next ne ""} {
-          lappend swapped [list [get_full_name $cell] [get_property $cell ref_name]]
-          replace_cell $cell ${stem}$next
-        }
-      }
-      if {![llength $swapped] || ![slack_kept]} {
-        foreach entry $swapped {
-          replace_cell [lindex $entry 0] [lindex $entry 1]
-        }
-        break
-      }
-      incr path_swaps [llength $swapped]
-    }
-    utl::info FLW 1044 [format "slew margin: %s slack %.1f to %.1f ps, margin %.1f ps, slew %.1f ps at SS" \
-      $name $before [get_property $pin slack_max] [slew_margin $pin] [get_property $pin slew_max]]
-  }
-}
-utl::info FLW 1045 "slew margin: $short_inputs tile inputs short of their margin, $path_swaps cells swapped"
 
 # clock spread trim
 # The second round's trim swaps only pads and only while a swap narrows the

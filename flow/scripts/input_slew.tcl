@@ -2,11 +2,20 @@
 # setup, hold and insertion arcs are scalar: they hold only for the slew at
 # which the block was closed. Without a limit the level above neither
 # repairs nor reports a slower input (on the first trunk run 322 of 2,104
-# tile inputs were over 320 ps at SS, the worst 753 ps). Each input pin gets
-# the kit's own limit, default_max_transition of its Liberty (320 ps at every
-# corner), so that the level above holds the block's pins to what it holds
-# every cell pin to.
-proc limit_input_slew {path limit} {
+# tile inputs were over 320 ps at SS, the worst 753 ps). Each input pin
+# that matches a pattern of pins and none of except gets the limit: the
+# tile's data pins the slew at which the tile is timed, its clock pin and the
+# top's inputs the kit's own default_max_transition (320 ps at every corner).
+proc matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc limit_input_slew {path limit {pins *} {except {}}} {
   set file [open $path]
   set lines [split [read $file] \n]
   close $file
@@ -15,8 +24,8 @@ proc limit_input_slew {path limit} {
   set count 0
   foreach line $lines {
     lappend out $line
-    if {[regexp {^\s*pin\(} $line]} {
-      set in_pin 1
+    if {[regexp {^\s*pin\(\s*"?([^")]*)"?\s*\)} $line -> pin_name]} {
+      set in_pin [expr {[matches $pin_name $pins] && ![matches $pin_name $except]}]
     } elseif {$in_pin && [regexp {^(\s*)direction : input;} $line -> indent]} {
       lappend out "${indent}max_transition : $limit;"
       incr count
@@ -32,4 +41,16 @@ proc limit_input_slew {path limit} {
   puts -nonewline $file [join $out \n]
   close $file
   utl::info FLW 1031 "input slew: $count input pins of $path limited to $limit"
+}
+
+# the limit that the tile's views give a data pin, from the slow view
+proc view_input_limit {} {
+  set path $::env(TILE_VIEWS_DIR)/vpc_tile_slow.lib
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {pin\("?feed_[^)]*\)\s*\{[^\}]*?max_transition : ([0-9.]+);} $text -> limit]} {
+    utl::error FLW 1051 "slew: no max_transition on a feed pin of $path"
+  }
+  return $limit
 }

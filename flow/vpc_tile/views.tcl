@@ -19,7 +19,17 @@ set corner $::env(TILE_VIEW_CORNER)
 file mkdir $::env(TILE_VIEWS_DIR)
 write_timing_model -library_name vpc_tile_$corner $::env(TILE_VIEWS_DIR)/vpc_tile_$corner.lib
 source $::env(PROJECT_DIR)/flow/scripts/input_slew.tcl
-limit_input_slew $::env(TILE_VIEWS_DIR)/vpc_tile_$corner.lib 320
+# The data pins get the slew at which the tile is timed, from its
+# constraints; the clock pin, driven by the top's trunk, keeps the kit's
+# 320 ps, since the top's clock slew limit holds it far below that.
+set file [open $::env(TILE_SDC)]
+set ok [regexp -line {^set tile_input_slew (\S+)$} [read $file] -> tile_input_slew]
+close $file
+if {!$ok} {
+  utl::error FLW 1050 "tile views: no tile_input_slew in $::env(TILE_SDC)"
+}
+limit_input_slew $::env(TILE_VIEWS_DIR)/vpc_tile_$corner.lib $tile_input_slew * clk
+limit_input_slew $::env(TILE_VIEWS_DIR)/vpc_tile_$corner.lib 320 clk
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(TILE_VIEWS_DIR)/vpc_tile.lef
 }

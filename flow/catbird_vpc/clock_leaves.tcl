@@ -1,24 +1,31 @@
 # The tree builder can leave a leaf driver 100 um from its registers at the
 # west end, where the slow corner's clock slew reached 219 ps. A net with a
 # register over slew_limit gets one buffer per cluster of registers no wider
-# than leaf_span, and its old driver drives those buffers.
+# than leaf_span and no larger than leaf_sinks, and its old driver drives
+# those buffers. The cap on registers keeps a buffer's load, and with it the
+# clock slew, bounded where registers stand dense: on release 1.2 one of H's
+# leaf buffers drove 60 registers at 58.6 ps of slew at TT (limit 60).
 
 namespace eval ::clock_leaves {
   variable master BUFx8_ASAP7_75t_L
   variable slew_limit 50.0
   variable leaf_span 30.0
+  variable leaf_sinks 32
   variable count 0
   variable dry 0
 }
 
-# split a list of {iterm x y} until each part spans leaf_span or less
+# split a list of {iterm x y} until each part spans leaf_span or less and
+# holds leaf_sinks registers or fewer
 proc ::clock_leaves::split_sinks {sinks} {
   variable leaf_span
+  variable leaf_sinks
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $leaf_span || [llength $sinks] < 2} {
+  if {($width + $height <= $leaf_span && [llength $sinks] <= $leaf_sinks) \
+      || [llength $sinks] < 2} {
     return [list $sinks]
   }
   set index [expr {$width >= $height ? 1 : 2}]

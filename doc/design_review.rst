@@ -15,13 +15,19 @@ reviewed in the same way once it was built, with the tree-stage and global
 route databases of its first run at hand, and its findings are T1 to T6.
 T7 was found at sign-off. The second and third attempts at the trunk were
 reviewed from the requirements and the changed specification, and their
-findings are C1 to C7 (``runs/catbird_vpc_trunk_attempts.rst``). C8 and C9
+findings are C16 and C2 to C7 (``runs/catbird_vpc_trunk_attempts.rst``);
+C16 was first numbered C1, a name that the plan review's finding already
+had. C8 and C9
 were found by runs: C8 by a trial of the second repair round, C9 at sign-off
 of the whole sign-off run of release 1.1, which the statuses call the whole
 sign-off run. C10 was found by flat timing on that run. The fix of attempt
 six, the whole sign-off run of release 1.2, was reviewed from the
 requirements and the changed specification, and its findings are C11 to
-C15.
+C15. Release 1.3's change of F0 to loading on every edge, and the one input
+slew at the tile's data pins, were reviewed in the same way, with bubbles,
+resets, swaps, scan shift and capture worked through the changed
+specification and RTL, and a differential simulation of three enables of
+F0's gates; its findings are F1 to F6.
 
 ======= ======================================== ======== ============================================ ============================================= ===============
 Finding Failing case                             Severity Fix                                          Covered by                                    Status
@@ -117,7 +123,7 @@ T7      The trunk names each buffer and its net  serious  The repair round renam
         nodes read as the buffer's pins                   should name its nets apart.
         (STA-1652) and 74 nets lost their
         parasitics at sign-off
-C1      The views' 320 ps input limit is the     medium   Flat timing is the guard for those nets; a   flat timing; slew histogram of the tile pins  open; round eco3 swaps paths short of a slew margin (one input in attempt six), flat setup into the tiles +31.9 ps at SS; in attempt seven the margin found no input and flat setup into tile 0 failed by 5.4 ps, so the quarter is too small
+C16     The views' 320 ps input limit is the     medium   Flat timing is the guard for those nets; a   flat timing; slew histogram of the tile pins  open; round eco3 swaps paths short of a slew margin (one input in attempt six), flat setup into the tiles +31.9 ps at SS; in attempt seven the margin found no input and flat setup into tile 0 failed by 5.4 ps, so the quarter is too small
         kit's table limit, not the slew at which          limit from the tile's own slack loss against
         the tile was closed (about 20 ps), so             input slew is not derived.
         nets between 200 and 320 ps (942 of
@@ -184,4 +190,25 @@ C15     With lifts allowed onto the tree         minor    Stated in the specific
         builder's root nets, the second round's           port skew judge the result.
         lift of W's gate, feed_valid and
         out_valid can climb onto them too
+F1      The ``in_reset`` register and the OR of  minor    None in the design: a mutant is answered by  nothing at the ports; the scan shift check   open; listed among the weaknesses in the
+        F0's enable change nothing at the ports,          a test, and the bench is locked for this     and sign-off's equivalence see the netlist   verification record
+        since F0 is cleared in reset only for the         release.
+        tiles' flush, so their mutants survive
+F2      On the first edge of a reset F0's gates  none     Stated in the specification. The tiles'      bench runs ``test=resets_clk`` (reset in a    passes
+        hold, and the window loads a held bubble          pipeline is flushed with zeros by the tenth  bubble), ``test=resets_mix``,
+        sample in reset                                   reset edge, and a 30 ns reset has 33.        ``test=scan_resets``; the reset simulation
+F3      F0 follows the pins in bubbles, so the   minor    The specification states the clock cost      nothing: the power figure uses the            stated
+        feeder's 384 nets into the tiles toggle           (about 1 mW) and the data cost (about 2 mW   workload, in which every cycle is valid
+        with random bubble data                           with random data) while the stream is idle.
+F4      Random samples in every bubble, long     none     None needed: only ``feed_valid`` carries     bench runs ``test=bubbles``, ``test=swaps``   passes
+        gaps and a swap in a bubble could leak            the stream, and the window and H load only
+        into a block                                      behind it out of reset.
+F5      A gate whose enable is a constant, or    medium   The enable is the OR of two registers per    the top's synthesized netlist (48 gates, two  passes
+        two merged registers, would leave F0              half, which synthesis keeps apart from the   ``in_reset`` registers); the tree stage's
+        untimed in the flow                               reset copies.                                timing of F0
+F6      The tile's views are closed at 180 ps    medium   The tile is rebuilt and signed off at 180    the tile's sign-off; flat timing into the     pending
+        for setup and 10 ps for hold; a real              ps and 10 ps, and the top repairs every      tiles; tile-pin slews at the tree stage
+        input faster than 10 ps at FF would               data pin to 180 ps with its 30% margin.
+        make the hold arc optimistic by under 1
+        ps
 ======= ======================================== ======== ============================================ ============================================= ===============

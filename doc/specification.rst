@@ -121,12 +121,42 @@ Pipeline
 --------
 
 Stage numbers count register stages from the input pins. Every stage register
-loads only in a cycle in which the stage before it holds a valid block, through
-an integrated clock gate whose enable is that valid ORed with the clk domain's
-reset. The valid bits are never gated, so a bubble never moves the stream.
-F0 has one gate for each lane of eight registers (48 gates), placed among its
-registers and clocking them without a tree, so that ``in_valid`` reaches
-every gate's enable within the input budget.
+after F0 loads only in a cycle in which the stage before it holds a valid
+block, through an integrated clock gate whose enable is that valid ORed with
+the clk domain's reset. The valid bits are never gated, so a bubble never
+moves the stream.
+
+F0's sample registers load on every rising edge of ``clk``, whatever
+``in_valid`` is, and only ``feed_valid``, F0's valid bit, carries the stream.
+Out of reset, stage 2 and H load only behind a valid F0, so a sample that F0
+takes while ``in_valid`` is low reaches no output. While ``in_valid`` is low
+F0 therefore holds the samples at the pins at the last edge, not the last
+valid block. The ``in_valid`` pin reaches only ``feed_valid``. An enable
+taken from ``in_valid`` would have to reach all 48 of F0's gates across the
+row within the input budget, which counts from the mean clock arrival while
+the gates are clocked earlier (release 1.2 had +3.6 ps at SS on that path).
+
+F0 keeps one gate for each lane of eight registers (48 gates), placed among
+its registers and clocking them without a tree. The gates are the lanes'
+clock drivers, on which the clock trunk's F0 chains and the port balance are
+built, and the scan enable enters there. A gate is open whenever the domain
+is out of reset, and in reset from its second edge on, so that F0 is
+cleared while the tiles load it in reset. A register in each half of the
+row (``in_reset``) holds whether the last edge saw the reset, and the enable
+is the OR of that register and the half's reset copy. The enable is thus
+never a constant, because a gate whose enable is held at 1 passes no edge in
+the flow's timing tools. The first edge of a reset is the one edge that the
+gates hold.
+
+Clocking F0 on every edge costs power while the stream is idle. The 384
+sample registers and their 48 gates switch on every edge instead of only
+with valid blocks, about 1 mW at TT by the kit's Liberty (about 1 fJ an edge
+for each register's clock pin and wire, and about 8 fJ for each gate's
+output net). If the sample pins also change during bubbles, F0 passes them
+on to the 384 feeder nets into the tiles, which adds about 2 mW with random
+data; a source that holds the pins while ``in_valid`` is low pays only the
+clock. While blocks arrive on every edge, as in the workload of the power
+figure, nothing changes.
 
 ===== ======= ============================= ==================================
 Stage Where   Register                      Work before it
@@ -251,8 +281,10 @@ under a local tree of three levels H was clocked about 60 ps after the
 tiles' registers that it feeds. The SRAMs are taken off the clock before the
 trunk is built, and each is then fed by a buffer of its own from the nearest
 ungated register leaf. After the tree,
-leaf drivers far from their registers get a buffer at their registers'
-centre (of the nets that clock gates drive, only H's), and every clock gate
+leaf drivers far from their registers get a buffer for each cluster of at
+most 32 registers, at the cluster's centre (of the nets that clock gates
+drive, only H's), since one buffer driving 60 of H's registers reached
+58.6 ps of clock slew at TT on release 1.2, and every clock gate
 of F0 (H's included, since H launches into tiles 0 to 2) and O, the free port
 registers (``feed_valid``, ``out_valid``) and each tile's clock pin (counted
 at the pin plus the middle of the tile's insertion delay) is moved towards
@@ -260,7 +292,11 @@ the mean arrival of the top's registers at the slow and fast corners, by a
 delay buffer ahead of it or, for a late gate, by moving the gate one level
 up the tree onto any net but the trunk's. These two steps remain because the trees below the O gates and
 the other gates, and the free port registers, can only be timed once the
-tree builder has built them. The repair rounds on the routed top repeat the
+tree builder has built them. The tree stage's hold repair may use the kit's
+hold delay cells (HB1xp67 to HB4xp67), which the flow bars everywhere else:
+its misses are the sample inputs, held from the mean arrival, and scan hops
+a few ps short of the 15 ps margin, and one delay cell mends either with
+fewer cells than a chain of buffers. The repair rounds on the routed top repeat the
 balance on the extraction by adding delay buffers or taking out those of an
 earlier balance, since a lifted gate's new wire has no extraction until it is
 routed. The second round times each existing pad on the extraction instead of
@@ -270,12 +306,9 @@ swapping the pad of the latest group for a faster Vt variant, or that of the
 earliest for a slower one, while the larger of the two corners' spreads
 narrows. The variants differ only in their implant layers, so a swapped pad
 keeps its place and its nets keep their wires. A last round times the tile
-inputs on the second round's extraction and gives the driver of any input
-over 304 ps (the views' limit less 5%) a faster Vt variant, because the
-rounds time the nets that they make as unloaded wires. The same round gives
-every cell of the worst data path into a tile input whose setup slack is
-less than a quarter of its slew above 20 ps a faster Vt variant, because the
-views' arcs hold only near the slew at which the tile was closed, and it
+inputs on the second round's extraction and gives the driver of any data
+input over the views' limit less 5% (171 ps) a faster Vt variant, because
+the rounds time the nets that they make as unloaded wires. The same round
 trims the clock spread by Vt swaps of the pads or, for a gate without a pad,
 of the gate itself, while every slack stays positive. The one exception is
 the second round's lift of W's gate, H's gate, ``feed_valid`` and
@@ -364,12 +397,23 @@ edge in lane order, and ``xchg_in`` and ``xchg_out`` at matching heights on
 the west and east edges. The tile routes on M1 to M6 and has its supply pins
 on M6.
 
-The tile's timing views give each input pin a max_transition of 320 ps, the
-kit's own limit on every cell pin, because their setup, hold and insertion
-arcs are scalar and hold only near the slew at which the tile was closed.
-The top repairs the nets into the tiles to that limit, and sign-off judges
-the tile pins by it; flat timing across the hierarchy times the slew that
-remains below it.
+The tile's timing views have scalar setup, hold and insertion arcs, which
+hold only for the input slew at which they were taken. The tile and the top
+therefore agree on one input slew: 180 ps at every data pin of a tile. The
+top's longest nets into a tile, an F0 bit to the fourth tile that reads it
+(about 270 um) and W's wires to tile 0, take about 370 ps of slew at SS over
+their whole length unbuffered, and are cut by the top's repair into
+segments of 100 to 150 um, about 130 ps at SS; 180 ps leaves room for the
+routed nets, which came out up to 26% slower than placement estimated them.
+The tile is timed, and its views are written, with that slew at its data
+pins for setup and 10 ps, a strong driver beside the pin, for hold, since a
+slower input delays the tile's first stages: each arc then errs on the safe
+side for any input between the two. The views give each data pin a
+max_transition of 180 ps, and the clock pin, which the trunk drives, the
+kit's 320 ps. The top repairs the nets into the tiles to 180 ps at
+placement and after the tree, before and after its hold repair, with its
+30% slew margin; sign-off judges the tile pins by the views' limits, and
+flat timing across the hierarchy times the slew that remains.
 
 The top is derived from the tile's outline.
 

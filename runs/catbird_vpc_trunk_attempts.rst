@@ -321,7 +321,7 @@ margin found no tile input short of its margin::
     [INFO FLW-1045] slew margin: 0 tile inputs short of their margin, 0 cells swapped
 
 So the quarter of the slew above 20 ps that round eco3 takes as the cost
-inside a tile is too small for this path (review C1). The next attempt
+inside a tile is too small for this path (review C16). The next attempt
 should keep both changes and give the ``in_valid`` distribution a designed
 margin at the tree stage instead of what repair leaves, and derive the slew
 margin from the tile's own slack loss against input slew. The trial was run
@@ -352,5 +352,5 @@ Not done
 
 Attempts two to four were not carried through sign-off or flat timing, and
 attempts two and three had no repair round. Attempt five's sign-off and
-checks are in ``catbird_vpc_signoff_run.rst``. The review findings of the changed trunk (C1 to C7 in the
+checks are in ``catbird_vpc_signoff_run.rst``. The review findings of the changed trunk (C16 and C2 to C7 in the
 design review) stand as recorded there.

@@ -80,11 +80,11 @@ them. Figures that rest on the SRAM's typical-only view are estimates.
   slice 0. The top's own sign-off reads +19.4 ps on the same path.
 - The tile's scalar Liberty arcs stay optimistic for slow inputs. Round eco3
   guards only the paths whose slack is under a quarter of their slew above
-  20 ps, an estimate that flat timing judges (review C1).
+  20 ps, an estimate that flat timing judges (review C16).
 - The top's tree stage inserts 2,138 hold buffers. Most go to the sample
   inputs' hold check and to scan hops short of the flow's 15 ps margin
   (review C7, `runs/catbird_vpc_hold_buffers.rst`).
-- Review findings still open in `doc/design_review.rst`: C1, C4, C6, C7, C14
+- Review findings still open in `doc/design_review.rst`: C4, C6, C7, C14, C16
   and T6.
 - Attempt seven caps a leaf buffer at 32 registers
   and frees the kit's hold delay cells for the tree stage's repair. Its whole

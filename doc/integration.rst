@@ -24,6 +24,31 @@ The kernel-set SRAM has a typical view only, which sign-off times at both
 corners with a 10% derate on it. No port arc passes through an SRAM, because
 the SRAMs sit behind the set store's registers and behind the APB handshake.
 
+Changes since release 1.2
+-------------------------
+
+Release 1.3 keeps every port, budget, reset rule and the ten-cycle latency
+of release 1.2, and changes no function at the ports. Two things change for
+a chip that took release 1.2.
+
+``in_samples`` is now sampled on every rising edge of ``clk``, and
+``in_valid`` goes to a single register instead of the
+enables of 48 clock gates along the row, so its input pin carries one
+register's load. While ``in_valid`` is low the block's input registers
+follow the sample pins. Their clock costs about 1 mW at TT while the stream
+is idle, and pins that change during bubbles cost about 2 mW more with
+random data, so a source that holds ``in_samples`` still while ``in_valid``
+is low saves that part. The power figure below comes from a workload in
+which every cycle carries a block, where nothing changes.
+
+The tile's Liberty views now give each data pin a max_transition of 180 ps
+(it was the kit's 320 ps), and their arcs are taken at 180 ps for setup and
+10 ps for hold, the slews between which they hold. The clock pin keeps
+320 ps. Inside the block the top holds every net into a tile to that limit.
+A chip that times the block flat with the tile's views must do the same on
+any net of its own that it adds into a tile. The block's own Liberty keeps
+the kit's 320 ps on its inputs.
+
 Views
 -----
 

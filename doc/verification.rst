@@ -83,6 +83,16 @@ tile valid bits not reset      They drive only clock-gate enables. Extra loads
                                block before anything reads them.
 ============================== =================================================
 
+The review of release 1.3's feeder change (finding F1) found one more
+weakness of the same kind by reasoning and a differential simulation outside
+the project. F0's gates open in reset from its second edge on, through the
+``in_reset`` registers, only so that F0 is cleared while the tiles load it.
+The tiles' pipeline is flushed by every reset and the window is loaded
+whole by the next valid block, so a gate enabled by the reset copy alone
+gave the same ports through three resets. A mutant of ``in_reset`` or of the
+OR in the enable therefore survives any test at the ports. The bench is
+locked for this release, and no test was added.
+
 Project scripts
 ---------------
 

@@ -31,14 +31,20 @@ if {$mode eq "func" && [info exists ::env(SIGNOFF_MODE)]} {
 # (the views give those pins that max_transition), because its longest nets
 # into a tile, an F0 bit to the fourth tile that reads it (about 270 um) and
 # W to tile 0, are cut by the top's repair into segments of 100 to 150 um,
-# about 130 ps at SS. The tile is timed, and its views are written, at that
-# slew for setup and at 10 ps, a strong driver beside the pin, for hold,
-# since a slower input delays the tile's first stages: each scalar arc of
-# the views then errs on the safe side for any input between the two.
+# about 130 ps at SS. For setup each data input is driven by a BUFx4 through
+# 46 fF of wire, about 180 ps at the pin at SS, and for hold by the BUFx4
+# alone, about 15 ps. The driver's delay through the wire, about 80 ps, is
+# counted on top of the input budget. The views are written without the
+# drivers, whose delay would enter every arc, and take these two slews from
+# set_input_transition instead, so that each scalar arc errs on the safe
+# side for any input between them.
 set tile_input_slew 180
-set tile_input_slew_min 10
+set tile_input_slew_min 15
 set data_inputs [get_ports {rst_n feed_* kset_* xchg_in* scan_en scan_in*}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+set_load -max 46 $data_inputs
+set_load -min 0 $data_inputs
 set_input_transition -max $tile_input_slew $data_inputs
 set_input_transition -min $tile_input_slew_min $data_inputs
 set_load 5 [all_outputs]

@@ -207,8 +207,8 @@ F5      A gate whose enable is a constant, or    medium   The enable is the OR o
         two merged registers, would leave F0              half, which synthesis keeps apart from the   ``in_reset`` registers); the tree stage's
         untimed in the flow                               reset copies.                                timing of F0
 F6      The tile's views are closed at 180 ps    medium   The tile is rebuilt and signed off at 180    the tile's sign-off; flat timing into the     pending
-        for setup and 10 ps for hold; a real              ps and 10 ps, and the top repairs every      tiles; tile-pin slews at the tree stage
-        input faster than 10 ps at FF would               data pin to 180 ps with its 30% margin.
+        for setup and 15 ps for hold; a real              ps and 15 ps, and the top repairs every      tiles; tile-pin slews at the tree stage
+        input faster than 15 ps at FF would               data pin to 180 ps with its 30% margin.
         make the hold arc optimistic by under 1
         ps
 ======= ======================================== ======== ============================================ ============================================= ===============

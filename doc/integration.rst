@@ -43,7 +43,7 @@ which every cycle carries a block, where nothing changes.
 
 The tile's Liberty views now give each data pin a max_transition of 180 ps
 (it was the kit's 320 ps), and their arcs are taken at 180 ps for setup and
-10 ps for hold, the slews between which they hold. The clock pin keeps
+15 ps for hold, the slews between which they hold. The clock pin keeps
 320 ps. Inside the block the top holds every net into a tile to that limit.
 A chip that times the block flat with the tile's views must do the same on
 any net of its own that it adds into a tile. The block's own Liberty keeps

@@ -405,10 +405,13 @@ top's longest nets into a tile, an F0 bit to the fourth tile that reads it
 their whole length unbuffered, and are cut by the top's repair into
 segments of 100 to 150 um, about 130 ps at SS; 180 ps leaves room for the
 routed nets, which came out up to 26% slower than placement estimated them.
-The tile is timed, and its views are written, with that slew at its data
-pins for setup and 10 ps, a strong driver beside the pin, for hold, since a
-slower input delays the tile's first stages: each arc then errs on the safe
-side for any input between the two. The views give each data pin a
+For its own timing the tile drives each data pin from a BUFx4 through
+46 fF of wire for setup, about 180 ps at the pin at SS, and from the BUFx4
+alone for hold, about 15 ps, so the driver's delay through the wire, about
+80 ps, is counted on top of the input budget. Its views are written without
+the drivers, whose delay would enter every arc, at 180 ps for setup and
+15 ps for hold, since a slower input delays the tile's first stages: each
+arc then errs on the safe side for any input between the two. The views give each data pin a
 max_transition of 180 ps, and the clock pin, which the trunk drives, the
 kit's 320 ps. The top repairs the nets into the tiles to 180 ps at
 placement and after the tree, before and after its hold repair, with its

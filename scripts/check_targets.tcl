@@ -79,12 +79,23 @@ if {$level eq "vpc_tile"} {
     $cell_area $utilization] [expr {$utilization >= 54.0}]
 
   # window region
+  # Storage and read multiplexers are counted, not the clock gates and tree
+  # buffers under u_window, which the tree builder places where the clock
+  # needs them (delay buffers at 64.0 um, below the region, on one run).
   set window {}
   set products {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match u_window/* $name]} {
-      lappend window $inst
+      set clock 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock 1
+        }
+      }
+      if {!$clock} {
+        lappend window $inst
+      }
     } elseif {[string match g_product* $name]} {
       lappend products $inst
     }

@@ -212,6 +212,15 @@ $(eval $(call eco_round,eco,base,top-final,$(TOP_ECO_SCRIPT)))
 $(eval $(call eco_round,eco2,eco,top-eco-final,$(TOP_ECO2_SCRIPT)))
 $(eval $(call eco_round,eco3,eco2,top-eco2-final,$(TOP_ECO3_SCRIPT)))
 
+# in_valid and F0's gate enables at placement and after the tree, with the
+# slews at the tile's data pins, for the run records
+.PHONY: top-in-valid-paths
+top-in-valid-paths:
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/in_valid_paths.tcl RUN_LOG_NAME_STEM=in_valid_place \
+	  PATHS_DB=3_place.odb PATHS_SDC=3_place.sdc
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/in_valid_paths.tcl RUN_LOG_NAME_STEM=in_valid_cts \
+	  PATHS_DB=4_cts.odb PATHS_SDC=4_cts.sdc PATHS_BUILT=1
+
 # pictures
 # Boxes of the placed top with its trunk, and of the last round's database,
 # for the run records and the README.

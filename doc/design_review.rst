@@ -123,7 +123,7 @@ T7      The trunk names each buffer and its net  serious  The repair round renam
         nodes read as the buffer's pins                   should name its nets apart.
         (STA-1652) and 74 nets lost their
         parasitics at sign-off
-C16     The views' 320 ps input limit is the     medium   Flat timing is the guard for those nets; a   flat timing; slew histogram of the tile pins  open; round eco3 swaps paths short of a slew margin (one input in attempt six), flat setup into the tiles +31.9 ps at SS; in attempt seven the margin found no input and flat setup into tile 0 failed by 5.4 ps, so the quarter is too small
+C16     The views' 320 ps input limit is the     medium   Flat timing is the guard for those nets; a   flat timing; slew histogram of the tile pins  fixed in release 1.3: the tile is timed and its views written at 180 ps for setup and 15 ps for hold, and the top holds its data pins to 180 ps (worst 161.6 ps routed); flat setup into the tiles +94.7 ps on the pieced top
         kit's table limit, not the slew at which          limit from the tile's own slack loss against
         the tile was closed (about 20 ps), so             input slew is not derived.
         nets between 200 and 320 ps (942 of
@@ -148,7 +148,7 @@ C5      A lift can climb onto a trunk net,       minor    No lift onto a net wit
 C6      The west branch's own buffer loads the   minor    Accepted and stated.                         check-clock on a routed top                   open
         net above taps 0 and 1 with one more
         BUFx12 input, about 1 ps
-C7      Hold buffers at the tree stage rose from medium   Cause found on release 1.2's placement: the  tree-stage replays on release 1.2's placement open; the delay cells took 1,175 at the tree stage in attempt seven's whole run (9,550 cells placed against 10,829), not merged because its flat setup failed
+C7      Hold buffers at the tree stage rose from medium   Cause found on release 1.2's placement: the  tree-stage replays on release 1.2's placement fixed at the tree stage; release 1.3 frees the hold delay cells there: 1,118 hold cells on the pieced top (runs/catbird_vpc_release13_run.rst), sign-off of the one-piece run pending
         889 to 2,049 (attempt two) and 2,577              sample inputs' hold check (1,029 buffers)    (hold buffers record)
         (attempt three) with as many failing              and scan hops short of the 15 ps margin
         endpoints, the worst -111 ps at an F0             (474). Proposed: free the kit's hold delay
@@ -182,7 +182,7 @@ C12     The specification still said the trunk   minor    Specification correcte
 C13     H now launches about 60 ps earlier into  medium   Flat hold at FF is the guard.                flat timing hold at SS and FF on the last     passes; flat hold +10.0 ps at FF, into the tiles +10.0 ps
         tiles 0 to 2, and the top's hold repair                                                        round
         sees only the tile's scalar hold arcs
-C14     The balance judges H by its registers'   minor    Flat timing reports H's registers as a group flat timing arrival report; tree-stage log    open; H spreads 26.9 ps at SS, six leaf buffers, one of them with 60 registers; attempt seven's cap of 32 registers gave 30.8 ps of clock slew at TT and 12.3 ps of spread, not merged
+C14     The balance judges H by its registers'   minor    Flat timing reports H's registers as a group flat timing arrival report; tree-stage log    fixed; release 1.3 caps a leaf buffer at 32 registers: clock slew 32.5 ps at TT on the pieced top, sign-off of the one-piece run pending
         mean, and the leaf mend acts only above           with their range; the mend's log names H's   (FLW-0975)
         50 ps of slew, so H's own spread and its          net.
         leaf buffers are not checked
@@ -203,10 +203,10 @@ F3      F0 follows the pins in bubbles, so the   minor    The specification stat
 F4      Random samples in every bubble, long     none     None needed: only ``feed_valid`` carries     bench runs ``test=bubbles``, ``test=swaps``   passes
         gaps and a swap in a bubble could leak            the stream, and the window and H load only
         into a block                                      behind it out of reset.
-F5      A gate whose enable is a constant, or    medium   The enable is the OR of two registers per    the top's synthesized netlist (48 gates, two  passes
+F5      A gate whose enable is a constant, or    medium   The enable is the OR of two registers per    the top's synthesized netlist (48 gates, two  passes; 48 gates and two in_reset registers in the netlist, F0 enables +218.5 ps at SS at the tree stage
         two merged registers, would leave F0              half, which synthesis keeps apart from the   ``in_reset`` registers); the tree stage's
         untimed in the flow                               reset copies.                                timing of F0
-F6      The tile's views are closed at 180 ps    medium   The tile is rebuilt and signed off at 180    the tile's sign-off; flat timing into the     pending
+F6      The tile's views are closed at 180 ps    medium   The tile is rebuilt and signed off at 180    the tile's sign-off; flat timing into the     tile SIGNOFF PASS in the second one-piece run (setup +18.1 ps SS, hold +9.6 ps FF); flat hold at FF +4.0 ps on the pieced top
         for setup and 15 ps for hold; a real              ps and 15 ps, and the top repairs every      tiles; tile-pin slews at the tree stage
         input faster than 15 ps at FF would               data pin to 180 ps with its 30% margin.
         make the hold arc optimistic by under 1

@@ -90,7 +90,10 @@ the project. F0's gates open in reset from its second edge on, through the
 The tiles' pipeline is flushed by every reset and the window is loaded
 whole by the next valid block, so a gate enabled by the reset copy alone
 gave the same ports through three resets. A mutant of ``in_reset`` or of the
-OR in the enable therefore survives any test at the ports. The bench is
+OR in the enable therefore survives any test at the ports, and the mutants
+check of the top's sign-off on the pieced release 1.3 top drew one
+(``u_feeder.in_reset[1] stuck at 0``, survivor 104 of the control group,
+``runs/catbird_vpc_release13_run.rst``); the check passed. The bench is
 locked for this release, and no test was added.
 
 Project scripts

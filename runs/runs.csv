@@ -41,3 +41,8 @@ catbird_vpc_c7_delay_cells,cts,,,,,,,,same replay with HB1xp67 to HB4xp67 freed 
 catbird_vpc_clean_4762e65,signoff,19.4,0.0,14.4,0,0,1349.6,10829,one-piece make signoff from an empty build folder at 4762e65 (3 h 58 min): SIGNOFF PASS at both levels; every project check passes; databases and figures equal to the pieced run of ab69ff9
 catbird_vpc_seven_cts,cts,-6.9,-32.7,14.8,,,,,attempt seven (branch hold-cells): leaf buffers capped at 32 registers and hold delay cells freed for the tree stage's repair; 1175 hold buffers; H's fullest leaf 30 registers
 catbird_vpc_seven_eco3,signoff,3.9,0.0,14.9,0,0,1291.2,9550,attempt seven whole top run: sign-off passes all but record (changed figures); clock slew 30.8 ps TT; check-clock 28.5 ps SS; flat setup fails -9.9 ps SS (in_valid to F0 slice 0) and -5.4 ps into tile 0; not merged
+vpc_tile_r13_flow,final,26.7,0.0,7.9,0,0,3413.5,26367,release 1.3 tile at 1d4fc42 (180/10 ps set_input_transition at the data pins); flow's own report; not signed off (sdc needs drivers)
+catbird_vpc_r13_clean1,signoff,,,,,,,,first one-piece run at 1d4fc42: tile sign-off failed sdc (no set_driving_cell on 241 data inputs) after 1 h 12 min
+vpc_tile_r13_clean2,signoff,18.1,0.0,9.6,0,0,3415.0,,second one-piece run at f6a7352: tile SIGNOFF PASS 27; worst setup feed_valid to the window's column gate with the BUFx4 through 46 fF counted
+catbird_vpc_r13_cts,cts,35.1,0.0,14.8,,,,9405,pieced top at a270035 on the 1d4fc42 tile: 1118 hold buffers; tile data pins worst 124.8 ps; in_valid to feed_valid +211.4 ps SS
+catbird_vpc_r13_eco3,signoff,87.3,0.0,13.2,0,0,1411.2,10051,pieced top round eco3: sign-off 28 passed and failed levels (no tile run in that folder) and record; clock slew 32.5 ps TT; check-clock 26.6/22.3 ps; flat setup +26.7 ps SS (+94.7 into tiles); flat hold +4.0 ps FF; cells and area over the aims

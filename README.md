@@ -9,25 +9,39 @@ kernel-set store of two 128 x 64 SRAMs and an APB register block.
 
 ![Routed top level (round eco3 of the whole sign-off run): eight tiles in a row, SRAMs at the west end, F0 blue along the north band, O green along the south band, trunk buffers black, placement regions red](runs/catbird_vpc_final.png)
 
-**Status: release 1.2, signed off at both levels by one `make signoff` from
-an empty build folder, with every project check passing.** A fresh clone of
-commit `4762e65` (tag `v1.2`), with `build/` linked to an empty folder, ran
-`make signoff SIGNOFF_RECORD=--record` in one piece in 3 h 58 min. It ended
-SIGNOFF PASS for `signoff/vpc_tile.toml` and `signoff/catbird_vpc.toml`
-(signoff 1.6d), the top on repair round eco3, and flat timing across the
-hierarchy, the clock spread (27.7 ps at SS against the 30 ps aim), scan
-shift, the design targets, the hand-off abstracts and the reset simulation
-passed (`runs/catbird_vpc_clean_run.rst`). It reproduced the release's
-pieced run (`runs/catbird_vpc_signoff_run.rst`, design at commit `ab69ff9`)
-exactly. `signoff run --release` on its build folder passes at both levels
-(tile 28 checks, top 30).
+**Status: release 1.2 is the signed-off release (tag `v1.2`); the main line
+holds release 1.3's changes, which are not yet signed off.** Release 1.2 was
+signed off at both levels by one `make signoff` from an empty build folder:
+a fresh clone of commit `4762e65`, with `build/` linked to an empty folder,
+ran `make signoff SIGNOFF_RECORD=--record` in one piece in 3 h 58 min and
+ended SIGNOFF PASS for `signoff/vpc_tile.toml` and `signoff/catbird_vpc.toml`
+(signoff 1.6d), with every project check passing
+(`runs/catbird_vpc_clean_run.rst`). `signoff run --release` on its build
+folder passes at both levels (tile 28 checks, top 30). The table below gives
+release 1.2's figures.
+
+**Release 1.3, in progress.** F0 loads on every edge, so `in_valid` reaches
+only `feed_valid`; the tile is timed and its views are written at one input
+slew at its data pins (180 ps for setup, 15 ps for hold), which the top
+holds every net into a tile to; the leaf mend caps a buffer at 32 registers;
+and the tree stage's hold repair may use the kit's hold delay cells. The
+tile of the release 1.3 one-piece run at commit `f6a7352` is signed off
+(SIGNOFF PASS, setup +18.1 ps at SS, hold +9.6 ps at FF). A pieced top built
+on an earlier tile of the same design forecasts the rest: 1,118 hold cells
+at the tree stage, top sign-off setup +87.3 ps at SS and hold +13.2 ps at FF,
+clock slew 32.5 ps at TT, check-clock 26.6 ps, flat setup +26.7 ps at SS
+(+94.7 ps into the tiles), but 10,051 cells, 1,411 um2 of cell area and flat
+hold +4.0 ps at FF, which miss release 1.3's aims
+(`runs/catbird_vpc_release13_run.rst`).
 
 **RTL freeze.** The RTL was frozen at commit `e18f84d`. The tile's
 synthesized netlist, with every flop counted as its scan twin, has 24,520
 cells and 3,246.0 um2 of cell area; at 54% utilization that gives a 77.76 um
 square core and a 79.92 um square die. One RTL change followed, citing the
 top's sign-off report: F0 has one clock gate a lane instead of one a slice
-(`runs/catbird_vpc_trunk.rst`, review findings G1 to G5).
+(`runs/catbird_vpc_trunk.rst`, review findings G1 to G5). Release 1.3 makes
+a second, citing the flat timing of release 1.2 and attempt seven: F0 loads
+on every edge, and its gates open from registers (review findings F1 to F6).
 
 ## Targets and results
 
@@ -74,23 +88,20 @@ them. Figures that rest on the SRAM's typical-only view are estimates.
 
 ## Open items
 
-- Clock slew at the registers of H is 58.6 ps at TT against sign-off's 60 ps.
-  One of H's six leaf buffers drives 60 of its 120 registers (review C14).
-- Flat setup has 3.6 ps of margin at SS on `in_valid` to the enables of F0
-  slice 0. The top's own sign-off reads +19.4 ps on the same path.
-- The tile's scalar Liberty arcs stay optimistic for slow inputs. Round eco3
-  guards only the paths whose slack is under a quarter of their slew above
-  20 ps, an estimate that flat timing judges (review C16).
-- The top's tree stage inserts 2,138 hold buffers. Most go to the sample
-  inputs' hold check and to scan hops short of the flow's 15 ps margin
-  (review C7, `runs/catbird_vpc_hold_buffers.rst`).
-- Review findings still open in `doc/design_review.rst`: C4, C6, C7, C14, C16
-  and T6.
-- Attempt seven caps a leaf buffer at 32 registers
-  and frees the kit's hold delay cells for the tree stage's repair. Its whole
-  top run took the clock slew at H to 30.8 ps and the placed cells to 9,550,
-  but flat setup failed at SS (-9.9 ps on `in_valid`, -5.4 ps into tile 0),
-  so it is not merged (`runs/catbird_vpc_trunk_attempts.rst`).
+- Release 1.3 is not signed off. Its one-piece run at commit `f6a7352` had
+  signed off the tile and was in the top's repair rounds at the last
+  landing. That run checks out the window target before it stopped counting
+  the clock buffers under `u_window`, so its `check-targets-tile` will fail.
+- Release 1.3's aims still missed on the pieced top, after one attempt: top
+  cells 10,051 against 9,600 and cell area 1,411 um2 against 1,300. Global
+  route's repair and round eco's add about 500 buffers at the 30% slew
+  margin, 130 of them straight into tile pins at the 180 ps limit.
+- Flat hold at FF is +4.0 ps on the pieced top (aim +10), from the reset
+  copy of tile 1 into its valid bits (review C13).
+- The tile's setup is +18.1 ps at SS (release 1.2: +87.1 ps), because its
+  input paths now count a BUFx4 through 46 fF on top of the budget.
+- Review findings still open in `doc/design_review.rst`: C4, C6 and T6; F1
+  (the `in_reset` mutants cannot be seen at the ports).
 
 ## Documents
 

@@ -27,8 +27,8 @@ tile, flow only                 ``1d4fc42`` routed, views written; flow's slack 
 first one-piece run             ``1d4fc42`` stopped after 1 h 12 min: tile sign-off failed ``sdc``
 top on that tile (pieced)       ``a270035`` tree stage, route, rounds eco to eco3, hand-off,
                                            top sign-off and the checks, seven threads a stage
-second one-piece run            ``f6a7352`` started 16:43 UTC; tile SIGNOFF PASS; still running
-                                           at the landing (see the end)
+second one-piece run            ``f6a7352`` started 16:43 UTC; SIGNOFF PASS at both levels;
+                                           checks running at the landing (see the end)
 =============================== ========== ===================================================
 
 The first one-piece run failed the tile's ``sdc`` check::
@@ -146,10 +146,32 @@ the tile off and was in the top's repair rounds::
 
     SIGNOFF PASS vpc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
-It has not reached the top's sign-off or the checks, so release 1.3 is not
-signed off and not tagged; release 1.2 (tag ``v1.2``) stays the release. The
-run will fail ``check-targets-tile``, as above, since it checks out its
+It then signed the top off on round eco3, at 20:45 UTC::
+
+    SIGNOFF PASS catbird_vpc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=================================== ==================== ====================
+Figure (SS unless noted)            release 1.2          second run, eco3
+=================================== ==================== ====================
+hold cells at the tree stage        2,138                1,104
+top sign-off setup SS / hold FF     +19.4 / +14.4 ps     +76.8 / +14.9 ps
+clock slew at TT (limit 60)         58.6 ps              29.3 ps (H's bit 19)
+port-register skew at SS            15.2 ps              17.6 ps
+top cell area                       1,349.6 um2          1,412.9 um2
+power at TT, workload               111.7 mW             114.3 mW
+  of it the tiles and SRAMs         101.9 mW             103.2 mW
+  of it the top's clock, registers  9.8 mW               1.8, 1.9, 7.3 mW
+  and logic
+=================================== ==================== ====================
+
+The power aim (no higher than 111.7 mW) is missed by 2.6 mW: each tile draws
+11.75 mW against 11.58 mW, and the top's own cells 11.1 mW against 9.8 mW,
+with about 500 more repair buffers. The project's checks were still running
+at the last landing; their results, ``signoff run --release``, the
+regenerated figures and the tag are for the next session. Release 1.3 is
+therefore not signed off, and release 1.2 (tag ``v1.2``) stays the release.
+The run will fail ``check-targets-tile``, as above, since it checks out its
 commit before the target's change. The next steps are a second attempt at
-the cell and area aims (the tile-pin limit against the repair margins at
-global route and in the repair rounds) and at flat hold into tile 1's
+the cell, area and power aims (the tile-pin limit against the repair margins
+at global route and in the repair rounds) and at flat hold into tile 1's
 reset, then one ``make signoff`` from an empty build folder for the release.

@@ -46,3 +46,4 @@ catbird_vpc_r13_clean1,signoff,,,,,,,,first one-piece run at 1d4fc42: tile sign-
 vpc_tile_r13_clean2,signoff,18.1,0.0,9.6,0,0,3415.0,,second one-piece run at f6a7352: tile SIGNOFF PASS 27; worst setup feed_valid to the window's column gate with the BUFx4 through 46 fF counted
 catbird_vpc_r13_cts,cts,35.1,0.0,14.8,,,,9405,pieced top at a270035 on the 1d4fc42 tile: 1118 hold buffers; tile data pins worst 124.8 ps; in_valid to feed_valid +211.4 ps SS
 catbird_vpc_r13_eco3,signoff,87.3,0.0,13.2,0,0,1411.2,10051,pieced top round eco3: sign-off 28 passed and failed levels (no tile run in that folder) and record; clock slew 32.5 ps TT; check-clock 26.6/22.3 ps; flat setup +26.7 ps SS (+94.7 into tiles); flat hold +4.0 ps FF; cells and area over the aims
+catbird_vpc_r13_clean2,signoff,76.8,0.0,14.9,0,0,1412.9,,second one-piece run at f6a7352 round eco3: SIGNOFF PASS 29; clock slew 29.3 ps TT; power 114.3 mW (aim 111.7); checks not yet read

@@ -25,8 +25,10 @@ only `feed_valid`; the tile is timed and its views are written at one input
 slew at its data pins (180 ps for setup, 15 ps for hold), which the top
 holds every net into a tile to; the leaf mend caps a buffer at 32 registers;
 and the tree stage's hold repair may use the kit's hold delay cells. The
-tile of the release 1.3 one-piece run at commit `f6a7352` is signed off
-(SIGNOFF PASS, setup +18.1 ps at SS, hold +9.6 ps at FF). A pieced top built
+one-piece run at commit `f6a7352` signed off both levels: the tile with
+setup +18.1 ps at SS and hold +9.6 ps at FF, the top on round eco3 with
+setup +76.8 ps at SS, hold +14.9 ps at FF, clock slew 29.3 ps at TT and
+114.3 mW at TT (aim 111.7 mW); its project checks had not finished. A pieced top built
 on an earlier tile of the same design forecasts the rest: 1,118 hold cells
 at the tree stage, top sign-off setup +87.3 ps at SS and hold +13.2 ps at FF,
 clock slew 32.5 ps at TT, check-clock 26.6 ps, flat setup +26.7 ps at SS
@@ -88,9 +90,10 @@ them. Figures that rest on the SRAM's typical-only view are estimates.
 
 ## Open items
 
-- Release 1.3 is not signed off. Its one-piece run at commit `f6a7352` had
-  signed off the tile and was in the top's repair rounds at the last
-  landing. That run checks out the window target before it stopped counting
+- Release 1.3 is not signed off. Its one-piece run at commit `f6a7352` gave
+  SIGNOFF PASS at both levels, but its project checks had not finished at
+  the last landing, and its power, 114.3 mW at TT, misses the aim of
+  111.7 mW. That run checks out the window target before it stopped counting
   the clock buffers under `u_window`, so its `check-targets-tile` will fail.
 - Release 1.3's aims still missed on the pieced top, after one attempt: top
   cells 10,051 against 9,600 and cell area 1,411 um2 against 1,300. Global

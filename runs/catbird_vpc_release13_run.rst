@@ -28,7 +28,7 @@ first one-piece run             ``1d4fc42`` stopped after 1 h 12 min: tile sign-
 top on that tile (pieced)       ``a270035`` tree stage, route, rounds eco to eco3, hand-off,
                                            top sign-off and the checks, seven threads a stage
 second one-piece run            ``f6a7352`` started 16:43 UTC; SIGNOFF PASS at both levels;
-                                           checks running at the landing (see the end)
+                                           check-targets-tile failed (see the end)
 =============================== ========== ===================================================
 
 The first one-piece run failed the tile's ``sdc`` check::
@@ -166,12 +166,30 @@ power at TT, workload               111.7 mW             114.3 mW
 
 The power aim (no higher than 111.7 mW) is missed by 2.6 mW: each tile draws
 11.75 mW against 11.58 mW, and the top's own cells 11.1 mW against 9.8 mW,
-with about 500 more repair buffers. The project's checks were still running
-at the last landing; their results, ``signoff run --release``, the
-regenerated figures and the tag are for the next session. Release 1.3 is
-therefore not signed off, and release 1.2 (tag ``v1.2``) stays the release.
-The run will fail ``check-targets-tile``, as above, since it checks out its
-commit before the target's change. The next steps are a second attempt at
+with about 500 more repair buffers.
+
+The run ended at 21:05:50 UTC, after 4 h 22 min, with exit status 2, because
+``check-targets-tile`` failed on the window target as foreseen (its commit
+predates the target's change); ``make signoff`` ran every other check::
+
+    check_targets: position       south edge at y 64.0 um, products centred at y 55.6 um, 16 inside, 1660 beside FAIL
+    SCAN_SHIFT PASS: 2 chains
+    SCAN_SHIFT PASS: 18 chains
+    check_targets: passed
+    flat_timing: func  slow setup          worst 19.8 ps, total 0.0 ps                                PASS
+    flat_timing: func  slow into_tiles     setup 101.0 ps to u_tile[7]/u_window/g_lane[4].u_column_gate/u_icg/ENA PASS
+    flat_timing: func  fast hold           worst 1.5 ps, total 0.0 ps                                 PASS
+    flat_timing: func  fast into_tiles     hold 1.5 ps to u_tile[6]/valid[8]$_SDFF_PN0_/D             PASS
+    clock_spread: slow mean of the clk registers 415.4 ps, spread of 67 groups 28.1 ps (aim 30) PASS
+    clock_spread: fast mean of the clk registers 245.9 ps, spread of 67 groups 18.5 ps (aim 30) PASS
+    check_lef: both levels PASS
+    RESET_X PASS
+
+Flat setup (+19.8 ps, aim +15) and flat setup into the tiles (+101.0 ps)
+meet the aims; flat hold at FF (+1.5 ps, aim +10) does not, again from a
+reset copy into a tile's valid bits. ``signoff run --release``, the
+regenerated figures and the tag were not run. Release 1.3 is therefore not
+signed off, and release 1.2 (tag ``v1.2``) stays the release. The next steps are a second attempt at
 the cell, area and power aims (the tile-pin limit against the repair margins
 at global route and in the repair rounds) and at flat hold into tile 1's
 reset, then one ``make signoff`` from an empty build folder for the release.

@@ -47,3 +47,4 @@ vpc_tile_r13_clean2,signoff,18.1,0.0,9.6,0,0,3415.0,,second one-piece run at f6a
 catbird_vpc_r13_cts,cts,35.1,0.0,14.8,,,,9405,pieced top at a270035 on the 1d4fc42 tile: 1118 hold buffers; tile data pins worst 124.8 ps; in_valid to feed_valid +211.4 ps SS
 catbird_vpc_r13_eco3,signoff,87.3,0.0,13.2,0,0,1411.2,10051,pieced top round eco3: sign-off 28 passed and failed levels (no tile run in that folder) and record; clock slew 32.5 ps TT; check-clock 26.6/22.3 ps; flat setup +26.7 ps SS (+94.7 into tiles); flat hold +4.0 ps FF; cells and area over the aims
 catbird_vpc_r13_clean2,signoff,76.8,0.0,14.9,0,0,1412.9,,second one-piece run at f6a7352 round eco3: SIGNOFF PASS 29; clock slew 29.3 ps TT; power 114.3 mW (aim 111.7); checks not yet read
+catbird_vpc_r13_clean2_checks,checks,19.8,0.0,1.5,,,,,second one-piece run at f6a7352 ended 21:05 UTC after 4 h 22 min with exit 2: check-targets-tile failed (window target before 90209e2); flat setup +19.8 ps SS and +101.0 ps into tiles; flat hold +1.5 ps FF (aim 10); check-clock 28.1/18.5 ps; scan and check-lef and reset_x pass

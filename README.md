@@ -28,7 +28,10 @@ and the tree stage's hold repair may use the kit's hold delay cells. The
 one-piece run at commit `f6a7352` signed off both levels: the tile with
 setup +18.1 ps at SS and hold +9.6 ps at FF, the top on round eco3 with
 setup +76.8 ps at SS, hold +14.9 ps at FF, clock slew 29.3 ps at TT and
-114.3 mW at TT (aim 111.7 mW); its project checks had not finished. A pieced top built
+114.3 mW at TT (aim 111.7 mW). It ended with exit status 2 on the tile's
+window target, which its commit still measured with the clock buffers under
+`u_window`; flat timing, the clock spread (28.1 ps), scan shift, check-lef
+and the reset simulation passed, with flat hold at FF at +1.5 ps. A pieced top built
 on an earlier tile of the same design forecasts the rest: 1,118 hold cells
 at the tree stage, top sign-off setup +87.3 ps at SS and hold +13.2 ps at FF,
 clock slew 32.5 ps at TT, check-clock 26.6 ps, flat setup +26.7 ps at SS
@@ -91,16 +94,16 @@ them. Figures that rest on the SRAM's typical-only view are estimates.
 ## Open items
 
 - Release 1.3 is not signed off. Its one-piece run at commit `f6a7352` gave
-  SIGNOFF PASS at both levels, but its project checks had not finished at
-  the last landing, and its power, 114.3 mW at TT, misses the aim of
-  111.7 mW. That run checks out the window target before it stopped counting
+  SIGNOFF PASS at both levels, but `make signoff` failed on the tile's window
+  target (fixed since, at 90209e2), and its power, 114.3 mW at TT, misses
+  the aim of 111.7 mW. That run checks out the window target before it stopped counting
   the clock buffers under `u_window`, so its `check-targets-tile` will fail.
 - Release 1.3's aims still missed on the pieced top, after one attempt: top
   cells 10,051 against 9,600 and cell area 1,411 um2 against 1,300. Global
   route's repair and round eco's add about 500 buffers at the 30% slew
   margin, 130 of them straight into tile pins at the 180 ps limit.
-- Flat hold at FF is +4.0 ps on the pieced top (aim +10), from the reset
-  copy of tile 1 into its valid bits (review C13).
+- Flat hold at FF is +1.5 ps on the one-piece run (aim +10), from a reset
+  copy into tile 6's valid bits (review C13).
 - The tile's setup is +18.1 ps at SS (release 1.2: +87.1 ps), because its
   input paths now count a BUFx4 through 46 fF on top of the budget.
 - Review findings still open in `doc/design_review.rst`: C4, C6 and T6; F1

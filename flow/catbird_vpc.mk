@@ -62,7 +62,7 @@ top-tile-views:
 	test -n "$(TILE_VIEW_SOURCE)" || { echo "top-tile-views: the tile has no placed database"; exit 1; }
 	$(STAMP) --stage generate_abstract --stamp $(TOP_STAMPS)/tile_views \
 	  --input $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb $(PROJECT_DIR)/constraints/vpc_tile.sdc \
-	  $(TOP_FLOW)/tile_views.tcl --set source=$(TILE_VIEW_SOURCE) --tool $(TOOL_VERSIONS) \
+	  $(TOP_FLOW)/tile_views.tcl $(PROJECT_DIR)/flow/scripts/check_derate.tcl --set source=$(TILE_VIEW_SOURCE) --tool $(TOOL_VERSIONS) \
 	  --output $(TOP_VIEWS)/vpc_tile.lef $(TOP_VIEWS)/vpc_tile_slow.lib $(TOP_VIEWS)/vpc_tile_fast.lib \
 	  $(TOP_VIEWS)/vpc_tile_typical.lib \
 	  -- $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile top-do-tile-views

@@ -8,7 +8,7 @@ HANDOFF_TILE = $(HANDOFF_DIR)/vpc_tile
 HANDOFF_FLOW = $(PROJECT_DIR)/flow/handoff
 HANDOFF_TRACE = $(PROJECT_DIR)/tb/scan_shift/trace_chains.tcl
 HANDOFF_TOP_SCRIPTS = $(addprefix $(HANDOFF_FLOW)/, abstract.tcl liberty.tcl constraints.tcl) $(HANDOFF_TRACE) \
-  $(PROJECT_DIR)/flow/scripts/input_slew.tcl
+  $(PROJECT_DIR)/flow/scripts/input_slew.tcl $(PROJECT_DIR)/flow/scripts/check_derate.tcl
 HANDOFF_TILE_SCRIPTS = $(HANDOFF_FLOW)/constraints.tcl $(HANDOFF_TRACE)
 
 # ORFS keeps the sessions' logs under these work folders.

@@ -102,7 +102,8 @@ TILE_VIEW_ARGS = RUN_SCRIPT=$(PROJECT_DIR)/flow/vpc_tile/views.tcl TILE_VIEWS_DI
 tile-views: tile-final
 	$(STAMP) --stage generate_abstract --stamp $(TILE_STAMPS)/views \
 	  --input $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(PROJECT_DIR)/constraints/vpc_tile.sdc \
-	  $(PROJECT_DIR)/flow/vpc_tile/views.tcl $(PROJECT_DIR)/flow/scripts/input_slew.tcl --tool $(TOOL_VERSIONS) \
+	  $(PROJECT_DIR)/flow/vpc_tile/views.tcl $(PROJECT_DIR)/flow/scripts/input_slew.tcl \
+	  $(PROJECT_DIR)/flow/scripts/check_derate.tcl --tool $(TOOL_VERSIONS) \
 	  --output $(TILE_VIEWS)/vpc_tile.lef $(TILE_VIEWS)/vpc_tile_slow.lib \
 	  $(TILE_VIEWS)/vpc_tile_typical.lib $(TILE_VIEWS)/vpc_tile_fast.lib \
 	  -- $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile tile-do-views

@@ -24,6 +24,8 @@ set_clock_latency -source 0 [all_clocks]
 set corner $::env(TILE_VIEW_CORNER)
 file mkdir $::env(TILE_VIEWS_DIR)
 write_timing_model -library_name vpc_tile_$corner $::env(TILE_VIEWS_DIR)/vpc_tile_$corner.lib
+source $::env(PROJECT_DIR)/flow/scripts/check_derate.tcl
+derate_checks $::env(TILE_VIEWS_DIR)/vpc_tile_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(TILE_VIEWS_DIR)/vpc_tile.lef
 }

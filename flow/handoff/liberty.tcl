@@ -26,5 +26,7 @@ read_spef $::env(HANDOFF_RESULTS)/6_final.spef
 set corner $::env(HANDOFF_CORNER)
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
   $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_$corner.lib
+source $::env(PROJECT_DIR)/flow/scripts/check_derate.tcl
+derate_checks $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_$corner.lib
 source $::env(PROJECT_DIR)/flow/scripts/input_slew.tcl
 limit_input_slew $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_$corner.lib 320

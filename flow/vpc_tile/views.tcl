@@ -16,8 +16,19 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(TILE_VIEW_CORNER)
+# Without a driving cell the clock pin would be read at a slew of 0. The fast
+# view, which carries the hold arcs that matter, is written at the slew that
+# the top's trunk gives the tile's clock pin at FF (23.4 ps in flat timing of
+# release 1.3's one-piece run); a larger slew delays the tile's registers and
+# raises the hold arcs. The slow and typical views keep 0, which errs on the
+# safe side for setup.
+if {$corner eq "fast"} {
+  set_input_transition 23 [get_ports clk]
+}
 file mkdir $::env(TILE_VIEWS_DIR)
 write_timing_model -library_name vpc_tile_$corner $::env(TILE_VIEWS_DIR)/vpc_tile_$corner.lib
+source $::env(PROJECT_DIR)/flow/scripts/check_derate.tcl
+derate_checks $::env(TILE_VIEWS_DIR)/vpc_tile_$corner.lib
 source $::env(PROJECT_DIR)/flow/scripts/input_slew.tcl
 # The data pins get the slew at which the tile is timed, from its
 # constraints; the clock pin, driven by the top's trunk, keeps the kit's

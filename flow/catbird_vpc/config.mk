@@ -100,6 +100,11 @@ export TNS_END_PERCENT = 100
 # Buffer removal took the repeaters off the set broadcast, which then crossed
 # half the row from one inverter (runs/catbird_vpc_route.rst).
 export SKIP_BUFFER_REMOVAL = 1
+# Every port has its own register, a median 37 um (inputs) and 32 um
+# (outputs) from its pin on release 1.3's first one-piece run, so the 866
+# port buffers added only cells and 0.56 mW. Longer port nets are repaired
+# like any other.
+export DONT_BUFFER_PORTS = 1
 # The routed nets of the bands came out up to 26% slower in slew than
 # placement estimated them (404 ps against the 320 ps limit on the set
 # broadcast and the feeder's long nets, runs/catbird_vpc_regions.rst), so

@@ -27,7 +27,8 @@ C15. Release 1.3's change of F0 to loading on every edge, and the one input
 slew at the tile's data pins, were reviewed in the same way, with bubbles,
 resets, swaps, scan shift and capture worked through the changed
 specification and RTL, and a differential simulation of three enables of
-F0's gates; its findings are F1 to F6.
+F0's gates; its findings are F1 to F6. F7 was found by flat timing on
+release 1.3's first one-piece run.
 
 ======= ======================================== ======== ============================================ ============================================= ===============
 Finding Failing case                             Severity Fix                                          Covered by                                    Status
@@ -190,10 +191,11 @@ C15     With lifts allowed onto the tree         minor    Stated in the specific
         builder's root nets, the second round's           port skew judge the result.
         lift of W's gate, feed_valid and
         out_valid can climb onto them too
-F1      The ``in_reset`` register and the OR of  minor    None in the design: a mutant is answered by  nothing at the ports; the scan shift check   open; listed among the weaknesses in the
-        F0's enable change nothing at the ports,          a test, and the bench is locked for this     and sign-off's equivalence see the netlist   verification record
-        since F0 is cleared in reset only for the         release.
-        tiles' flush, so their mutants survive
+F1      The ``in_reset`` register and the OR of  minor    None in the design: a mutant is answered by  nothing at the ports; the scan shift check    open; listed among the weaknesses in the verification record
+        F0's enable change nothing at the ports,          a test, and the bench is locked for this     and sign-off's equivalence see the netlist
+        since F0 is cleared in reset only for             release.
+        the tiles' flush, so their mutants
+        survive
 F2      On the first edge of a reset F0's gates  none     Stated in the specification. The tiles'      bench runs ``test=resets_clk`` (reset in a    passes
         hold, and the window loads a held bubble          pipeline is flushed with zeros by the tenth  bubble), ``test=resets_mix``,
         sample in reset                                   reset edge, and a 30 ns reset has 33.        ``test=scan_resets``; the reset simulation
@@ -211,4 +213,9 @@ F6      The tile's views are closed at 180 ps    medium   The tile is rebuilt an
         input faster than 15 ps at FF would               data pin to 180 ps with its 30% margin.
         make the hold arc optimistic by under 1
         ps
+F7      The views' setup and hold arcs leave out medium   Each input's arcs are raised by its slack    flat timing hold at FF on the last round; the fixed in the views (rst_n hold arc 59.1 to 74.6 ps at FF); flat hold of the release run pending
+        the 5% derate, and the fast view takes            difference with and without the derate, and  views' log (FLW-1062)
+        the clock pin at 0 ps, so the top's hold          the fast view takes the clock pin at the
+        repair read tile 6's reset path at +18.1          trunk's 23 ps.
+        ps where flat timing read +1.5 ps at FF
 ======= ======================================== ======== ============================================ ============================================= ===============

@@ -28,7 +28,7 @@ Changes since release 1.2
 -------------------------
 
 Release 1.3 keeps every port, budget, reset rule and the ten-cycle latency
-of release 1.2, and changes no function at the ports. Two things change for
+of release 1.2, and changes no function at the ports. Four things change for
 a chip that took release 1.2.
 
 ``in_samples`` is now sampled on every rising edge of ``clk``, and
@@ -48,6 +48,20 @@ The tile's Liberty views now give each data pin a max_transition of 180 ps
 A chip that times the block flat with the tile's views must do the same on
 any net of its own that it adds into a tile. The block's own Liberty keeps
 the kit's 320 ps on its inputs.
+
+The block's ports no longer have buffers. Each input pin goes straight to its
+register, a median of 37 um away, and each output is driven by its register
+through a median of 32 um. An input now loads the chip's driver with that
+wire and one flop pin, and an output's delay rises faster with its load than
+a buffer's did. The block's Liberty views give both, and its output budgets
+hold at the 5 fF load that its constraints set on every output.
+
+The setup and hold arcs of the Liberty views, the block's and the tile's,
+now include the 5% derate that sign-off applies inside the block. The model
+writer used for them leaves the derate out, which made release 1.2's arcs
+up to 11.5 ps optimistic for hold at FF and 22.7 ps for setup at SS. The
+clock-to-output arcs stay without it, so the chip derates those as it does
+its own cells, and should not derate the check arcs again.
 
 Views
 -----

@@ -418,6 +418,23 @@ placement and after the tree, before and after its hold repair, with its
 30% slew margin; sign-off judges the tile pins by the views' limits, and
 flat timing across the hierarchy times the slew that remains.
 
+The views' setup and hold arcs carry the tile's 5% derate. OpenROAD's model
+writer leaves the derate out, which made the hold arc of ``rst_n`` 10 ps
+short at FF (59.1 ps against the 69.3 ps that the tile's own timing asks
+for), so each input's arcs are raised by the difference between its worst
+slack with the derate and without it: up to 11.5 ps of hold at FF and
+22.7 ps of setup at SS. The fast view is written with the clock pin at
+23 ps, the slew that the trunk gives it at FF, which adds about 5 ps to the
+hold arcs; the slow and typical views take the clock pin at 0 ps, which errs
+on the safe side for setup. The top's hand-off views are written in the same
+way.
+
+The top's ports have no buffers of their own. Each port has its own register
+within a median of 37 um (inputs) and 32 um (outputs) of its pin, so an
+input pin loads the chip's driver with that wire and one register pin, and
+an output is driven by its register. Longer port nets are repaired like any
+other net.
+
 The top is derived from the tile's outline.
 
 =========== ========== ===================================================

@@ -18,6 +18,11 @@ proc derate_port_slacks {} {
   return $slacks
 }
 
+# an unconstrained port reads INF, which Tcl takes for a number
+proc derate_finite {value} {
+  expr {[string is double -strict $value] && abs($value) < 1e20}
+}
+
 proc derate_checks {path} {
   set derated [derate_port_slacks]
   unset_timing_derate
@@ -28,10 +33,10 @@ proc derate_checks {path} {
     lassign [dict get $nominal $name] nominal_hold nominal_setup
     set hold 0.0
     set setup 0.0
-    if {[string is double -strict $derated_hold] && [string is double -strict $nominal_hold]} {
+    if {[derate_finite $derated_hold] && [derate_finite $nominal_hold]} {
       set hold [expr {max(0.0, $nominal_hold - $derated_hold)}]
     }
-    if {[string is double -strict $derated_setup] && [string is double -strict $nominal_setup]} {
+    if {[derate_finite $derated_setup] && [derate_finite $nominal_setup]} {
       set setup [expr {max(0.0, $nominal_setup - $derated_setup)}]
     }
     dict set shift $name [list $hold $setup]

@@ -213,7 +213,7 @@ F6      The tile's views are closed at 180 ps    medium   The tile is rebuilt an
         input faster than 15 ps at FF would               data pin to 180 ps with its 30% margin.
         make the hold arc optimistic by under 1
         ps
-F7      The views' setup and hold arcs leave out medium   Each input's arcs are raised by its slack    flat timing hold at FF on the last round; the fixed in the views (rst_n hold arc 59.1 to 74.6 ps at FF); flat hold of the release run pending
+F7      The views' setup and hold arcs leave out medium   Each input's arcs are raised by its slack    flat timing hold at FF on the last round; the fixed; rst_n hold arc 59.1 to 74.6 ps at FF; flat hold at FF +11.8 ps, into the tiles +18.4 ps (release 1.3 run, by hand)
         the 5% derate, and the fast view takes            difference with and without the derate, and  views' log (FLW-1062)
         the clock pin at 0 ps, so the top's hold          the fast view takes the clock pin at the
         repair read tile 6's reset path at +18.1          trunk's 23 ps.

@@ -48,3 +48,12 @@ catbird_vpc_r13_cts,cts,35.1,0.0,14.8,,,,9405,pieced top at a270035 on the 1d4fc
 catbird_vpc_r13_eco3,signoff,87.3,0.0,13.2,0,0,1411.2,10051,pieced top round eco3: sign-off 28 passed and failed levels (no tile run in that folder) and record; clock slew 32.5 ps TT; check-clock 26.6/22.3 ps; flat setup +26.7 ps SS (+94.7 into tiles); flat hold +4.0 ps FF; cells and area over the aims
 catbird_vpc_r13_clean2,signoff,76.8,0.0,14.9,0,0,1412.9,,second one-piece run at f6a7352 round eco3: SIGNOFF PASS 29; clock slew 29.3 ps TT; power 114.3 mW (aim 111.7); checks not yet read
 catbird_vpc_r13_clean2_checks,checks,19.8,0.0,1.5,,,,,second one-piece run at f6a7352 ended 21:05 UTC after 4 h 22 min with exit 2: check-targets-tile failed (window target before 90209e2); flat setup +19.8 ps SS and +101.0 ps into tiles; flat hold +1.5 ps FF (aim 10); check-clock 28.1/18.5 ps; scan and check-lef and reset_x pass
+catbird_vpc_r13_buffered_cts,cts,19.8,0.0,15.0,,,1312.8,9421,trial on the f6a7352 tile with derated views and port buffers (8 threads): 1082 hold cells
+catbird_vpc_r13_inbuf_cts,cts,18.4,0.0,14.8,,,1262.4,8889,trial as above with input port buffers only (3 threads): 1083 hold cells
+catbird_vpc_r13_ports_cts,cts,6.7,0.0,13.8,,,1261.9,8562,trial as above without port buffers (4 threads): 1150 hold cells; equals the release run's tree stage
+catbird_vpc_r13_ports_grt,grt,,,,0,,1343.9,8991,trial without port buffers at global route: 318 repair buffers and 111 hold buffers
+catbird_vpc_r13_gplkeep0_place,place,,,,,,1502.9,8029,trial without port buffers and GPL_KEEP_OVERFLOW 0: placement repair inserted 3558 buffers; rejected
+catbird_vpc_r13_margin15_cts,cts,7.5,0.0,13.8,,,1237.6,8431,trial without port buffers at SLEW_MARGIN 15; global route stopped with GRT-0183 (also at 20)
+catbird_vpc_r13_margin15_30_grt,grt,,,,0,,1349.3,8984,trial at SLEW_MARGIN 15 to the tree and 30 at global route: 452 repair buffers; no gain
+catbird_vpc_r13_release,signoff,42.2,0.0,14.5,0,0,1384.8,9523,release 1.3 run at ca6578a then ca32592 in one build folder round eco3: SIGNOFF FAIL electrical (5 ports meet logic without buffer; one slew 324.6 ps SS); 28 passed; clock slew 31.1 ps TT; power 114.2 mW; tile SIGNOFF PASS and --release PASS
+catbird_vpc_r13_release_flat,checks,19.8,0.0,11.8,,,,,release 1.3 run flat timing by hand (func): setup +19.8 ps SS and +72.6 ps into tiles; hold +11.8 ps FF and +18.4 ps into tiles; other checks not run

@@ -7,7 +7,7 @@ codes, one block per cycle with no stalls. Eight identical hardened tiles of
 six lanes sit in one row under a top level that holds the feeder, a
 kernel-set store of two 128 x 64 SRAMs and an APB register block.
 
-![Routed top level (round eco3 of the whole sign-off run): eight tiles in a row, SRAMs at the west end, F0 blue along the north band, O green along the south band, trunk buffers black, placement regions red](runs/catbird_vpc_final.png)
+![Routed top level of release 1.2 (round eco3 of the whole sign-off run): eight tiles in a row, SRAMs at the west end, F0 blue along the north band, O green along the south band, trunk buffers black, placement regions red](runs/catbird_vpc_final.png)
 
 **Status: release 1.2 is the signed-off release (tag `v1.2`); the main line
 holds release 1.3's changes, which are not yet signed off.** Release 1.2 was
@@ -20,24 +20,20 @@ ended SIGNOFF PASS for `signoff/vpc_tile.toml` and `signoff/catbird_vpc.toml`
 folder passes at both levels (tile 28 checks, top 30). The table below gives
 release 1.2's figures.
 
-**Release 1.3, in progress.** F0 loads on every edge, so `in_valid` reaches
-only `feed_valid`; the tile is timed and its views are written at one input
-slew at its data pins (180 ps for setup, 15 ps for hold), which the top
-holds every net into a tile to; the leaf mend caps a buffer at 32 registers;
-and the tree stage's hold repair may use the kit's hold delay cells. The
-one-piece run at commit `f6a7352` signed off both levels: the tile with
-setup +18.1 ps at SS and hold +9.6 ps at FF, the top on round eco3 with
-setup +76.8 ps at SS, hold +14.9 ps at FF, clock slew 29.3 ps at TT and
-114.3 mW at TT (aim 111.7 mW). It ended with exit status 2 on the tile's
-window target, which its commit still measured with the clock buffers under
-`u_window`; flat timing, the clock spread (28.1 ps), scan shift, check-lef
-and the reset simulation passed, with flat hold at FF at +1.5 ps. A pieced top built
-on an earlier tile of the same design forecasts the rest: 1,118 hold cells
-at the tree stage, top sign-off setup +87.3 ps at SS and hold +13.2 ps at FF,
-clock slew 32.5 ps at TT, check-clock 26.6 ps, flat setup +26.7 ps at SS
-(+94.7 ps into the tiles), but 10,051 cells, 1,411 um2 of cell area and flat
-hold +4.0 ps at FF, which miss release 1.3's aims
-(`runs/catbird_vpc_release13_run.rst`).
+**Release 1.3, in progress, not signed off.** F0 loads on every edge, so
+`in_valid` reaches only `feed_valid`; the tile is timed and its views are
+written at one input slew at its data pins (180 ps for setup, 15 ps for
+hold); the leaf mend caps a buffer at 32 registers; the tree stage's hold
+repair may use the kit's hold delay cells; the Liberty views carry the 5%
+derate in their setup and hold arcs; and the top's ports have no buffers of
+their own. Its sign-off run (`runs/catbird_vpc_release13_release_run.rst`,
+commits `ca6578a` and `ca32592` in one build folder) signed the tile off
+(also with `--release`), but the top failed `electrical`: five ports
+(`presetn`, `psel`, `scan_out[0]`, `scan_out[16]`, `scan_out[17]`) meet logic
+without a buffer, and one buffer's input is 324.6 ps at SS against 320 ps.
+Everything else at the top passed (setup +42.2 ps at SS, hold +14.5 ps at
+FF, clock slew 31.1 ps at TT, 9,523 cells, 1,384.8 um2, 114.2 mW). The
+project's checks did not run after the failure, except flat timing by hand.
 
 **RTL freeze.** The RTL was frozen at commit `e18f84d`. The tile's
 synthesized netlist, with every flop counted as its scan twin, has 24,520
@@ -91,23 +87,41 @@ them. Figures that rest on the SRAM's typical-only view are estimates.
 | Hand-off abstracts (own script) | pins on their edges and layers | both levels pass | `make check-lef` |
 | Reset simulation, four-state (own script) | no control output unknown after reset | passes | `tb/reset_x/run.sh` |
 
+## Release history
+
+| Figure | Release 1.2 (`v1.2`, `4762e65`) | Release 1.3 run (`ca32592`, not signed off) |
+|---|---|---|
+| Sign-off | PASS at both levels | tile PASS; top FAIL `electrical` (port buffers, one slew) |
+| Tile setup SS / hold FF | +87.1 / +9.9 ps | +18.1 / +9.6 ps |
+| Top setup SS / hold FF | +19.4 / +14.4 ps | +42.2 / +14.5 ps |
+| Hold cells at the tree stage | 2,138 | 1,150 |
+| Top cells, cell area | 10,823, 1,349.6 um2 | 9,523, 1,384.8 um2 |
+| Clock slew at TT | 58.6 ps | 31.1 ps |
+| Power at TT (workload) | 111.7 mW | 114.2 mW (tiles and SRAMs 103.2) |
+| Flat setup SS, into the tiles | +3.6, +31.9 ps | +19.8 ps (inside a tile), +72.6 ps |
+| Flat hold FF | +10.0 ps | +11.8 ps (into the tiles +18.4 ps) |
+
 ## Open items
 
-- Release 1.3 is not signed off. Its one-piece run at commit `f6a7352` gave
-  SIGNOFF PASS at both levels, but `make signoff` failed on the tile's window
-  target (fixed since, at 90209e2), and its power, 114.3 mW at TT, misses
-  the aim of 111.7 mW. That run checks out the window target before it stopped counting
-  the clock buffers under `u_window`, so its `check-targets-tile` will fail.
-- Release 1.3's aims still missed on the pieced top, after one attempt: top
-  cells 10,051 against 9,600 and cell area 1,411 um2 against 1,300. Global
-  route's repair and round eco's add about 500 buffers at the 30% slew
-  margin, 130 of them straight into tile pins at the 180 ps limit.
-- Flat hold at FF is +1.5 ps on the one-piece run (aim +10), from a reset
-  copy into tile 6's valid bits (review C13).
+- Release 1.3 is not signed off. The top's `electrical` check fails on five
+  ports that meet logic without a buffer (the port-buffer change removed
+  theirs) and on one slew 4.6 ps over the limit. The fix is to buffer the
+  ports whose net reaches anything but a register, then one `make signoff`
+  from an empty build folder, `signoff run --release` on both levels, the
+  integration figures and the tag `v1.3`.
+- Cell area (1,384.8 um2 against 1,300) and power (114.2 mW against
+  111.7 mW) stay missed after three attempts
+  (`runs/catbird_vpc_release13_attempts.rst`): the one-piece run at
+  `f6a7352`, the port-buffer change, and lower repair margins, which global
+  route's repair could not take (GRT-0183 at 15% and 20%) or put back (15%
+  then 30%). The cause is the repeaters on the feeder's and the kernel-set
+  store's long nets into the tiles, 5.4 mW and 380 um2. The tiles draw
+  11.75 mW each against 11.58 mW before.
 - The tile's setup is +18.1 ps at SS (release 1.2: +87.1 ps), because its
   input paths now count a BUFx4 through 46 fF on top of the budget.
 - Review findings still open in `doc/design_review.rst`: C4, C6 and T6; F1
-  (the `in_reset` mutants cannot be seen at the ports).
+  (the `in_reset` mutants cannot be seen at the ports; sign-off's mutants
+  drew it again as survivor 104).
 
 ## Documents
 

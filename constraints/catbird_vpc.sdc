@@ -132,9 +132,14 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # crossings
 # Every APB command crosses through a four-phase handshake: the level request
-# and acknowledge enter two-flop synchronizers, and the held request and
-# response registers are read only after them. Bounding each crossing to one
-# clk period keeps the held data ahead of its request.
+# and acknowledge enter two-flop synchronizers. The held command loads at the
+# pclk edge that raises the request, and the held response at the clk edge
+# that raises the acknowledge, so neither is ahead of its level. Each is read
+# only after its level has passed the receiving side's synchronizer: the
+# command copies on the clk edge after the synchronized request rises, at
+# least two clk periods (1,807 ps) after the request was launched, and prdata
+# loads at least two pclk periods (20 ns) after the acknowledge. Bounding every
+# path between the clocks to 900 ps keeps the held data settled by then.
 if {$signoff} {
   set clk_side [all_registers -clock clk]
   set pclk_side [all_registers -clock pclk]

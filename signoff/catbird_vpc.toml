@@ -60,12 +60,12 @@ reason = "each domain's released reset is copied into the other domain through a
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_port.req_addr", "u_apb_port.req_write", "u_apb_port.req_wdata", "u_apb_port.req_strb"]
-reason = "the command is held from before the request rises until the acknowledge returns, and clk loads it only on the synchronized request"
+reason = "the command loads at the pclk edge that raises the request and holds until the acknowledge returns; clk copies it on the edge after the two-flop synchronized request rises, at least two clk periods (1,807 ps) after both were launched, and the constraints bound every path between the clocks to 900 ps"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.resp_data", "u_regs.resp_err"]
-reason = "the response is held from before the acknowledge rises until the request falls, and pclk loads it only on the synchronized acknowledge"
+reason = "the response loads at the clk edge that raises the acknowledge and holds until the request falls; pclk loads prdata and pslverr only after the two-flop synchronized acknowledge, at least two pclk periods (20 ns) after both were launched, and the constraints bound every path between the clocks to 900 ps"
 
 [[crossing]]
 scheme = "other"

@@ -156,12 +156,12 @@ Rule                            Value
                                 running
 ``presetn`` low                 at least 30 ns, with ``clk`` and ``pclk``
                                 running
-``rst_n`` release               at least 100 ps before the ``clk`` edge that is
-                                to count as the first
+``rst_n`` release               the specification, Resets, gives how ``clk``
+                                edges count from the release
 order                           either reset alone, or both, asserted and
                                 released in any order
-``in_valid`` after reset        ignored at the first 4 rising edges of ``clk``
-                                after ``rst_n`` rises
+``in_valid`` and ``out_valid``   the specification, Resets
+around a reset
 wire delay from the pin         at most 900 ps to the synchronizer, no hold
                                 check (the constraints' set_max_delay)
 =============================== ===============================================
@@ -205,8 +205,9 @@ APB
 The APB port is an APB slave on ``pclk`` with a 12-bit byte address, 32-bit
 data and byte strobes. Its registers and their behaviour are given in the
 interface description. The port takes a transfer in its setup phase and holds
-``pready`` low until the clk domain has acknowledged it, so a transfer takes
-about five ``pclk`` cycles and ``penable`` is never read. The APB ports'
+``pready`` low until the clk domain has acknowledged it, so ``penable`` is
+never read. The interface description, APB timing, gives the length of a
+transfer. The APB ports'
 budgets count from the mean arrival of ``pclk``, and stand with their Liberty
 figures in the tables of input and output budgets above. The APB pins lie on
 the west edge below the SRAMs, and the scan pins at the height of the north

@@ -124,6 +124,7 @@ into bits 63:32 of the staging register and then writes the whole staging
 register to set ``i`` of the load bank. The index of a ``SET_LO`` write does
 not matter; the commit uses the index of the ``SET_HI`` write. The staging
 register is not cleared by a commit and is cleared by a clk-domain reset.
+A ``SET_HI`` write commits the staging register whatever its strobes.
 Reads of ``SET_LO[i]`` and ``SET_HI[i]`` return the stored set, never the
 staging register.
 
@@ -145,8 +146,9 @@ The APB half takes a transfer in its setup phase, holds it and raises the
 request. ``pready`` is driven low until the acknowledge has been
 synchronized, and is then high for one cycle with ``prdata`` and ``pslverr``.
 The APB half takes the next transfer only after the acknowledge has returned
-low. A transfer therefore takes about five pclk cycles, and about eight from
-one setup phase to the next.
+low. A transfer takes 5 pclk cycles, setup phase included, or 6 when its
+setup phase directly follows the completing cycle of the last. One refused
+while the APB half sees the clk domain in reset takes 2.
 
 Ordering and races
 ------------------
@@ -169,16 +171,19 @@ two swaps within one bubble         the second set is in force for the next
                                     valid block
 swap during traffic                 one block is the first with the new set,
                                     the same block in every tile; blocks
-                                    presented after pready use it
+                                    presented after the transfer completes
+                                    use it
 rst_n during a transfer             the transfer completes with pslverr, or
                                     normally if the clk half acknowledged it
                                     before the APB half saw the reset; any
                                     effect on clk registers is cleared by the
                                     reset except an SRAM write, which stays
                                     whole or absent
-presetn during a transfer           the transfer ends; a command already
-                                    carried out stays done, one not yet
-                                    started is never carried out
+presetn during a transfer           the transfer ends. A transfer whose
+                                    setup edge follows presetn's fall by at
+                                    least 900 ps is never carried out; one
+                                    that the APB half took before presetn
+                                    fell may be carried out
 in_valid in the first cycle after   ignored for 4 edges, as under Resets in
 rst_n rises                         the specification
 APB access in the first cycle after completes with pslverr

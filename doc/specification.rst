@@ -236,7 +236,8 @@ Clock     Port   func       shift       Domain
 ========= ====== ========== =========== =====================================
 clk       clk    903.5 ps   10 ns       samples, tiles, SRAMs, set store,
                                         clk half of the register block
-pclk      pclk   10 ns      10 ns       APB half of the register block
+pclk      pclk   10 ns,     10 ns       APB half of the register block
+                 within 1%
 ========= ====== ========== =========== =====================================
 
 The two clocks are asynchronous. Every APB transfer crosses to the clk domain
@@ -342,18 +343,26 @@ rst_n low, minimum         30 ns, with clk and pclk running
 presetn low, minimum       30 ns, with clk and pclk running
 in_valid after rst_n rises ignored at the first 4 rising edges of clk,
                            sampled from the 5th
-out_valid after rst_n      may still be high for 2 rising edges after rst_n
-falls                      falls, then low until new blocks arrive
-APB after rst_n            transfers complete with pslverr and no effect while
-                           the APB half sees the clk domain in reset: from at
-                           most 4 pclk edges after rst_n falls until 2 to 3
-                           pclk edges after the clk domain leaves reset
+out_valid after rst_n      may still be high until the third rising edge of
+falls                      clk that follows rst_n's fall by at least 900 ps,
+                           then low until new blocks arrive
+APB after rst_n            a transfer that the APB half takes (at its setup
+                           edge, or at the later edge at which the
+                           acknowledge has returned low) from the 5th pclk
+                           edge after rst_n falls up to the 2nd pclk edge
+                           after the clk domain leaves reset completes with
+                           pslverr and no effect; one taken from the 4th pclk
+                           edge after it completes normally; between, either.
+                           The clk domain leaves reset at the 4th counted clk
+                           edge after rst_n rises
 APB after presetn rises    a transfer may start in the first cycle; pready
                            stays low until the APB half has left reset
 ========================== ===================================================
 
-``rst_n`` must rise at least 100 ps before a clk edge for that edge to count
-as the first. A reset of the clk domain alone clears the pipeline, H, W, X,
+``rst_n`` must rise at least 900 ps before a clk edge for that edge to count
+as the first; an edge that follows the rise by less may count or not. The
+900 ps are the wire delay that the constraints allow from the pin to the
+synchronizer, and the counts above hold for any delay within it. A reset of the clk domain alone clears the pipeline, H, W, X,
 the set in force (to all zeros), the serving bank (to 0), the index in force,
 and sets the sticky reset bit. It does not change the SRAM contents. A reset of
 the APB half alone ends any transfer in progress and leaves every clk-domain

@@ -92,6 +92,16 @@ commit=$$(git -C $(PROJECT_DIR) describe --always --dirty) && \
 	printf 'design %s\nvariant %s\ncommit %s\n%s\n' $(1) $(2) "$$commit" "$$sums" > $(4)/$(1)_source.txt
 endef
 
+# slews that the func constraints' BUFx4 gives at the top's inputs on the
+# last round, one session a corner, beside the slews at which the views are
+# taken (flow/handoff/liberty.tcl), for the run records
+.PHONY: top-port-slews
+top-port-slews:
+	$(HANDOFF_TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/port_slews.tcl CORNERS=slow \
+	  PORT_SLEWS_RESULTS=$(TOP_FINAL_RESULTS) RUN_LOG_NAME_STEM=7_port_slews_slow
+	$(HANDOFF_TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/port_slews.tcl CORNERS=fast \
+	  PORT_SLEWS_RESULTS=$(TOP_FINAL_RESULTS) RUN_LOG_NAME_STEM=7_port_slews_fast
+
 # integration figures
 # The tables of the integration notes, from the hand-off views and the last
 # sign-off run of each level. Run it after make signoff.

@@ -140,7 +140,7 @@ class Group:
             yield from group.walk(kind)
 
 
-def read_liberty(path):
+def parse_library(path):
     text = re.sub(r"/\*.*?\*/", " ", read_text(path), flags=re.S).replace("\\\n", " ")
     tokens = re.findall(r'"[^"]*"|[(){}:;,]|[^\s(){}:;,"]+', text)
     position = 0
@@ -191,6 +191,11 @@ def read_liberty(path):
         raise FigureError(f"{path}: time unit {library.attributes.get('time_unit')}, not 1ps")
     if library.attributes.get("capacitive_load_unit") != ["1", "fF"]:
         raise FigureError(f"{path}: capacitance unit is not 1 fF")
+    return library
+
+
+def read_liberty(path):
+    library = parse_library(path)
     pins = {}
     for pin in library.walk("pin"):
         arcs = []
@@ -209,6 +214,45 @@ def read_liberty(path):
     if not pins:
         raise FigureError(f"{path}: no pins")
     return pins
+
+
+# classes of input pins at which the top's views are taken (flow/handoff/liberty.tcl)
+# (ports by name without the bit index; None takes every other input)
+VIEW_CLASSES = [
+    ("clock pins (clk, pclk)", ["clk", "pclk"]),
+    ("reset and test pins (rst_n, presetn, scan_in, scan_en, scan_mode)",
+     ["rst_n", "presetn", "scan_in", "scan_en", "scan_mode"]),
+    ("sample and APB pins (every other input)", None),
+]
+
+
+def view_class(pin):
+    port = re.sub(r"\[\d+\]$", "", pin)
+    for label, ports in VIEW_CLASSES:
+        if ports is None or port in ports:
+            return label
+    raise FigureError(f"input {pin} falls into no class")
+
+
+def input_limits(path):
+    """max_transition of every input pin, from the pin or its bus"""
+    library = parse_library(path)
+    limits = {}
+
+    def visit(group, direction, limit):
+        direction = group.attributes.get("direction", direction)
+        limit = group.attributes.get("max_transition", limit)
+        if group.kind == "pin" and direction == "input":
+            limits[group.args[0]] = None if limit is None else float(limit)
+        for child in group.groups:
+            if child.kind in ("bus", "pin"):
+                visit(child, direction, limit)
+
+    for cell in library.walk("cell"):
+        for child in cell.groups:
+            if child.kind in ("bus", "pin"):
+                visit(child, None, None)
+    return need(limits, f"{path}: input pins")
 
 
 def at_load(table, load, what):
@@ -424,7 +468,7 @@ def build(arguments):
         ["period, shift mode"] + [f"{ps(shift['periods'][clock])} ps" for clock in clocks] + ["top views"],
     ]
     for name, pins in (("SS", slow), ("FF", fast)):
-        rows.append([f"insertion delay at {name}, rising edge, least to most"]
+        rows.append([f"insertion delay at {name}, rising edge, min_clock_tree_path and max_clock_tree_path"]
                     + [f"{ps(tree_path(pins, clock, 'min_clock_tree_path', f'{clock} at {name}'))} to "
                        f"{ps(tree_path(pins, clock, 'max_clock_tree_path', f'{clock} at {name}'))} ps"
                        for clock in clocks] + ["top views"])
@@ -436,6 +480,32 @@ def build(arguments):
                 + [f"``{need(func['references'].get(clock), f'the reference pin of {clock}')}``" for clock in clocks]
                 + ["top views"])
     output += section("clocks", table("Clocks of the top", ["Figure", "clk", "pclk", "Run"], rows, [40, 25, 25, 10]))
+
+    # input slews of the views
+    rows = []
+    views = []
+    for name in ("slow", "fast"):
+        path = os.path.join(top_dir, f"{TOP}_{name}.lib")
+        # the supply pins appear as inputs without arcs
+        limits = {pin: limit for pin, limit in input_limits(path).items() if pin not in ("VDD", "VSS")}
+        for pin, limit in limits.items():
+            if limit is None:
+                raise FigureError(f"{path}: input {pin} has no max_transition")
+        views.append(limits)
+    if views[0].keys() != views[1].keys():
+        raise FigureError("the SS and FF views have different input pins")
+    for label, _ in VIEW_CLASSES:
+        pins = [pin for pin in views[0] if view_class(pin) == label]
+        cells = [label, str(len(need(pins, f"inputs among {label}")))]
+        for limits, name in zip(views, ("SS", "FF")):
+            values = {limits[pin] for pin in pins}
+            if len(values) != 1:
+                raise FigureError(f"{label} at {name}: {len(values)} different max_transition values")
+            cells.append(ps(values.pop()))
+        rows.append(cells)
+    output += section("slews", table(
+        "Input max_transition of the top views",
+        ["Pins", "Bits", "SS view (ps)", "FF view (ps)"], rows, [55, 15, 15, 15]))
 
     # port budgets beside the Liberty
     rows = []

@@ -28,7 +28,9 @@ slew at the tile's data pins, were reviewed in the same way, with bubbles,
 resets, swaps, scan shift and capture worked through the changed
 specification and RTL, and a differential simulation of three enables of
 F0's gates; its findings are F1 to F6. F7 was found by flat timing on
-release 1.3's first one-piece run.
+release 1.3's first one-piece run. F8 and F9 were found by reading the top's
+hand-off script against the specification and the handshake's RTL against
+the written crossing reasons.
 
 ======= ======================================== ======== ============================================ ============================================= ===============
 Finding Failing case                             Severity Fix                                          Covered by                                    Status
@@ -218,4 +220,15 @@ F7      The views' setup and hold arcs leave out medium   Each input's arcs are 
         the clock pin at 0 ps, so the top's hold          the fast view takes the clock pin at the
         repair read tile 6's reset path at +18.1          trunk's 23 ps.
         ps where flat timing read +1.5 ps at FF
+F8      The top's views took every input at 0 ps medium   Each view takes every input at a stated slew the views' log (FLW-1074); make               fixed; views taken at 40 ps (SS) and 20 ps (FF) on the clock, sample and APB pins and 150 and 50 ps on the reset and test pins, above the BUFx4's 32.2 and 15.4 ps and 102.3 and 43.2 ps on round eco3; setup and hold arcs up 12.2 to 12.5 ps at SS and 4.8 to 6.1 ps at FF, clock to output up 11.6 to 11.8 ps at SS (release 1.3 views run)
+        and gave it the kit's 320 ps, so the              of its class, setup and late paths at the    top-port-slews on the last round; the arcs
+        setup arcs of the sample and APB pins,            upper slew and hold and early paths at 0 ps, before and after (scripts/view_arcs.py)
+        the fast view's hold arcs and the slow            and limits the pin to that slew.
+        view's clock-to-output arcs held only
+        for an ideal edge
+F9      The crossing reasons said that the held  minor    The reasons and the constraints' comment     sign-off crossings on the top; reading of     fixed; crossings passes on the top (release 1.3 views run)
+        command and response are held from                give the argument that the RTL bears: the    vpc_apb_port and vpc_regs
+        before their level rises, where the RTL           data is read two receiving periods after its
+        loads each at the edge that raises its            level, and its delay is bounded to 900 ps.
+        level
 ======= ======================================== ======== ============================================ ============================================= ===============

@@ -28,7 +28,7 @@ Changes since release 1.2
 -------------------------
 
 Release 1.3 keeps every port, budget, reset rule and the ten-cycle latency
-of release 1.2, and changes no function at the ports. Four things change for
+of release 1.2, and changes no function at the ports. Five things change for
 a chip that took release 1.2.
 
 ``in_samples`` is now sampled on every rising edge of ``clk``, and
@@ -46,8 +46,7 @@ The tile's Liberty views now give each data pin a max_transition of 180 ps
 15 ps for hold, the slews between which they hold. The clock pin keeps
 320 ps. Inside the block the top holds every net into a tile to that limit.
 A chip that times the block flat with the tile's views must do the same on
-any net of its own that it adds into a tile. The block's own Liberty keeps
-the kit's 320 ps on its inputs.
+any net of its own that it adds into a tile.
 
 The block's ports no longer have buffers. Each input pin goes straight to its
 register, a median of 37 um away, and each output is driven by its register
@@ -57,11 +56,13 @@ a buffer's did. The block's Liberty views give both, and its output budgets
 hold at the 5 fF load that its constraints set on every output.
 
 The setup and hold arcs of the Liberty views, the block's and the tile's,
-now include the 5% derate that sign-off applies inside the block. The model
-writer used for them leaves the derate out, which made release 1.2's arcs
-up to 11.5 ps optimistic for hold at FF and 22.7 ps for setup at SS. The
-clock-to-output arcs stay without it, so the chip derates those as it does
-its own cells, and should not derate the check arcs again.
+now include the 5% derate that sign-off applies inside the block, as Views
+below describes. Release 1.2's arcs left it out and were up to 11.5 ps
+optimistic for hold at FF and 22.7 ps for setup at SS.
+
+The block's own Liberty views are now taken at stated input slews and limit
+each input to the slew at which its arcs hold, as Views below gives. Release
+1.2's views took every input at 0 ps and allowed the kit's 320 ps.
 
 Views
 -----
@@ -89,8 +90,9 @@ constraints      ``catbird_vpc_func.sdc``,        ``constraints/catbird_vpc.sdc`
                  ``catbird_vpc_shift.sdc``        mode, with the extraction loaded at both corners and the
                                                   tree counted as built, then written back by ``write_sdc``.
                                                   Driving cells and loads are kept.
-Liberty          ``catbird_vpc_slow.lib`` (SS),   ``write_timing_model`` on the func constraints without
-                 ``catbird_vpc_fast.lib`` (FF)    their driving cells, in a session with that corner alone.
+Liberty          ``catbird_vpc_slow.lib`` (SS),   ``write_timing_model`` on the func constraints with stated
+                 ``catbird_vpc_fast.lib`` (FF)    input slews in place of their driving cells, in a session
+                                                  with that corner alone (``flow/handoff/liberty.tcl``).
 scan chains      ``catbird_vpc_scan_chains.txt``  One line a chain (chain, flops, 1 if ``scan_out`` shows
                                                   the data inverted), traced through the hand-off netlists.
 source record    ``catbird_vpc_source.txt``       The flow variant, the commit of the checkout and the
@@ -104,9 +106,29 @@ against which the top was built. The SRAM's own views are the platform's
 ``$FLOW_HOME/platforms/asap7``).
 
 The Liberty views model the block from its pins. ``write_timing_model`` sets
-the port delays, loads and derates of the constraints aside, so the views
-carry no on-chip variation, no clock uncertainty and no SRAM derate, and the
-chip's own timing adds its own. Each output has one clock-to-output table
+the port delays, loads and derates of the constraints aside. Each input's
+setup and hold arcs then get the block's 5% derate back, as the difference
+between the input's worst slack with the derate and without it, so the check
+arcs carry the on-chip variation inside the block and the chip must not
+derate them again. The clock-to-output tables and the insertion delays carry
+no derate, and the chip derates those as it does its own cells. No arc
+carries clock uncertainty.
+
+Each view takes every input at a stated slew of its class in place of the
+constraints' BUFx4: its setup arcs, late clock paths and clock-to-output
+tables at the upper slew, and its hold arcs and early clock paths at 0 ps.
+Each arc then errs on the safe side for any input slew up to the upper one,
+which the view gives the pin as its max_transition. The chip must keep every
+input within it; a slower input makes the arcs optimistic. Each upper slew
+lies above what the constraints' BUFx4 gives at that corner on every pin of
+its class, so the block's own budgets, which assume that driver, fit within
+it. The specification, Floorplan, states the slews:
+
+.. include:: integration_figures.rst
+   :start-after: .. begin slews
+   :end-before: .. end slews
+
+Each output has one clock-to-output table
 against load, the late one, so a hold check at the chip's capture of
 ``out_codes`` or ``prdata`` must not rely on it. The block's constraints hold
 every output to a minimum output delay of 0, which sign-off checks.
@@ -130,9 +152,12 @@ registers, ``pclk`` to the APB half of the register block.
    :start-after: .. begin clocks
    :end-before: .. end clocks
 
-The insertion delays are the Liberty views' clock tree paths, the least and
-the most over every sink, the tiles' registers and the SRAMs' clock pins among
-them. The port budgets count from the mean arrival at the top's own registers,
+The insertion delays are the Liberty views' ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs as the model writer gives them, over every sink,
+the tiles' registers and the SRAMs' clock pins among them; the first is taken
+at the clock pin's lower slew and the second at its upper one. On ``clk`` the
+min arc comes out above the max arc at both corners, so the row is not a
+range. The port budgets count from the mean arrival at the top's own registers,
 not from the pin. In the constraints each budget names the clock pin of the
 register nearest that mean at both corners (``-reference_pin``). The chip
 meets a budget when its register at the far end of the path sees the clock at

@@ -435,8 +435,23 @@ slack with the derate and without it: up to 11.5 ps of hold at FF and
 22.7 ps of setup at SS. The fast view is written with the clock pin at
 23 ps, the slew that the trunk gives it at FF, which adds about 5 ps to the
 hold arcs; the slow and typical views take the clock pin at 0 ps, which errs
-on the safe side for setup. The top's hand-off views are written in the same
-way.
+on the safe side for the setup arcs but leaves their clock-to-output arcs
+short by what the trunk's slew adds to the tile's clock tree. Flat timing
+across the hierarchy, which times the trunk's own slew, covers the paths out
+of the tiles.
+
+The top's hand-off views are written from its func constraints without the
+drivers in the same way, and carry the derate in the same way. Each input is
+taken at a stated slew of its class: the setup arcs, the late clock paths
+and the clock-to-output tables at the upper slew, and the hold arcs and the
+early clock paths at 0 ps, so that each arc errs on the safe side for any
+input slew up to the upper one, which is the pin's max_transition. The upper
+slews are 40 ps at SS and 20 ps at FF on ``clk`` and ``pclk`` and on the
+sample and APB pins, and 150 ps at SS and 50 ps at FF on the reset and test
+pins (``rst_n``, ``presetn``, ``scan_in``, ``scan_en``, ``scan_mode``), which
+fan out across the die. Each lies above the slew that the constraints' BUFx4
+gives at every input of its class at that corner, so the views also cover
+the drive at which the top is signed off.
 
 The top's ports have no buffers of their own. Each port has its own register
 within a median of 37 um (inputs) and 32 um (outputs) of its pin, so an

@@ -469,7 +469,7 @@ def build(arguments):
     ]
     for name, pins in (("SS", slow), ("FF", fast)):
         rows.append([f"insertion delay at {name}, rising edge, min_clock_tree_path and max_clock_tree_path"]
-                    + [f"{ps(tree_path(pins, clock, 'min_clock_tree_path', f'{clock} at {name}'))} to "
+                    + [f"{ps(tree_path(pins, clock, 'min_clock_tree_path', f'{clock} at {name}'))} and "
                        f"{ps(tree_path(pins, clock, 'max_clock_tree_path', f'{clock} at {name}'))} ps"
                        for clock in clocks] + ["top views"])
     for name in ("SS", "FF"):

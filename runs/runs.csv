@@ -57,3 +57,5 @@ catbird_vpc_r13_margin15_cts,cts,7.5,0.0,13.8,,,1237.6,8431,trial without port b
 catbird_vpc_r13_margin15_30_grt,grt,,,,0,,1349.3,8984,trial at SLEW_MARGIN 15 to the tree and 30 at global route: 452 repair buffers; no gain
 catbird_vpc_r13_release,signoff,42.2,0.0,14.5,0,0,1384.8,9523,release 1.3 run at ca6578a then ca32592 in one build folder round eco3: SIGNOFF FAIL electrical (5 ports meet logic without buffer; one slew 324.6 ps SS); 28 passed; clock slew 31.1 ps TT; power 114.2 mW; tile SIGNOFF PASS and --release PASS
 catbird_vpc_r13_release_flat,checks,19.8,0.0,11.8,,,,,release 1.3 run flat timing by hand (func): setup +19.8 ps SS and +72.6 ps into tiles; hold +11.8 ps FF and +18.4 ps into tiles; other checks not run
+catbird_vpc_r13_views,signoff,42.2,0.0,14.5,0,0,1384.8,9523,release 1.3 views run (flow at bf03c5b then make signoff at 5b6f4df in one clone from an empty build folder) round eco3: SIGNOFF OPEN with electrical pending (5 ports meet logic without buffer; one slew 324.6 ps SS); 28 passed; top views at stated input slews; tile SIGNOFF PASS and --release PASS
+catbird_vpc_r13_views_checks,checks,19.8,0.0,11.8,,,,,release 1.3 views run project checks: flat setup +19.8 ps SS and +72.6 ps into tiles; hold +11.8 ps FF and +18.4 ps into tiles; check-clock 25.7 ps SS and 17.1 ps FF; scan shift targets check-lef and reset simulation pass

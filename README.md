@@ -7,7 +7,7 @@ codes, one block per cycle with no stalls. Eight identical hardened tiles of
 six lanes sit in one row under a top level that holds the feeder, a
 kernel-set store of two 128 x 64 SRAMs and an APB register block.
 
-![Routed top level of release 1.2 (round eco3 of the whole sign-off run): eight tiles in a row, SRAMs at the west end, F0 blue along the north band, O green along the south band, trunk buffers black, placement regions red](runs/catbird_vpc_final.png)
+![Routed top level of release 1.3 (round eco3 of the views run at commit 5b6f4df): eight tiles in a row, SRAMs at the west end, F0 blue along the north band, O green along the south band, trunk buffers black, placement regions red](runs/catbird_vpc_release13_views_final.png)
 
 **Status: release 1.2 is the signed-off release (tag `v1.2`); the main line
 holds release 1.3's changes, which are not yet signed off.** Release 1.2 was
@@ -25,15 +25,21 @@ release 1.2's figures.
 written at one input slew at its data pins (180 ps for setup, 15 ps for
 hold); the leaf mend caps a buffer at 32 registers; the tree stage's hold
 repair may use the kit's hold delay cells; the Liberty views carry the 5%
-derate in their setup and hold arcs; and the top's ports have no buffers of
-their own. Its sign-off run (`runs/catbird_vpc_release13_release_run.rst`,
-commits `ca6578a` and `ca32592` in one build folder) signed the tile off
-(also with `--release`), but the top failed `electrical`: five ports
-(`presetn`, `psel`, `scan_out[0]`, `scan_out[16]`, `scan_out[17]`) meet logic
-without a buffer, and one buffer's input is 324.6 ps at SS against 320 ps.
-Everything else at the top passed (setup +42.2 ps at SS, hold +14.5 ps at
-FF, clock slew 31.1 ps at TT, 9,523 cells, 1,384.8 um2, 114.2 mW). The
-project's checks did not run after the failure, except flat timing by hand.
+derate in their setup and hold arcs; the top's ports have no buffers of
+their own; and the top's Liberty views are taken at stated input slews
+(40 ps at SS and 20 ps at FF on the clock, sample and APB pins, 150 and
+50 ps on the reset and test pins), which are also each pin's
+max_transition. Its last run (`runs/catbird_vpc_release13_views.rst`, a
+fresh clone with an empty build folder: the flow at `bf03c5b`, then
+`make signoff SIGNOFF_RECORD=--record` at `5b6f4df`, which kept every flow
+stage) signed the tile off, also with `--release`. The top's sign-off reads
+SIGNOFF OPEN: `electrical` fails on the two items in `signoff/pending`,
+five ports (`presetn`, `psel`, `scan_out[0]`, `scan_out[16]`,
+`scan_out[17]`) that meet logic without a buffer and one buffer input of
+324.6 ps at SS against 320 ps; every other check passed (setup +42.2 ps at
+SS, hold +14.5 ps at FF, clock slew 31.1 ps at TT, 9,523 cells,
+1,384.8 um2, 114.2 mW), and so did every project check. The top's
+`signoff run --release` fails on the two pending items alone.
 
 **RTL freeze.** The RTL was frozen at commit `e18f84d`. The tile's
 synthesized netlist, with every flop counted as its scan twin, has 24,520
@@ -89,9 +95,9 @@ them. Figures that rest on the SRAM's typical-only view are estimates.
 
 ## Release history
 
-| Figure | Release 1.2 (`v1.2`, `4762e65`) | Release 1.3 run (`ca32592`, not signed off) |
+| Figure | Release 1.2 (`v1.2`, `4762e65`) | Release 1.3 views run (`5b6f4df`, not signed off) |
 |---|---|---|
-| Sign-off | PASS at both levels | tile PASS; top FAIL `electrical` (port buffers, one slew) |
+| Sign-off | PASS at both levels | tile PASS, `--release` PASS; top OPEN, `electrical` pending (port buffers, one slew) |
 | Tile setup SS / hold FF | +87.1 / +9.9 ps | +18.1 / +9.6 ps |
 | Top setup SS / hold FF | +19.4 / +14.4 ps | +42.2 / +14.5 ps |
 | Hold cells at the tree stage | 2,138 | 1,150 |
@@ -100,15 +106,24 @@ them. Figures that rest on the SRAM's typical-only view are estimates.
 | Power at TT (workload) | 111.7 mW | 114.2 mW (tiles and SRAMs 103.2) |
 | Flat setup SS, into the tiles | +3.6, +31.9 ps | +19.8 ps (inside a tile), +72.6 ps |
 | Flat hold FF | +10.0 ps | +11.8 ps (into the tiles +18.4 ps) |
+| Clock spread, check-clock (aim 30 ps) | 27.7 ps SS, 20.0 ps FF | 25.7 ps SS, 17.1 ps FF |
+| Top views' input max_transition | 320 ps, arcs taken at 0 ps | 40 / 20 ps (SS / FF), reset and test pins 150 / 50 ps |
 
 ## Open items
 
 - Release 1.3 is not signed off. The top's `electrical` check fails on five
   ports that meet logic without a buffer (the port-buffer change removed
-  theirs) and on one slew 4.6 ps over the limit. The fix is to buffer the
-  ports whose net reaches anything but a register, then one `make signoff`
-  from an empty build folder, `signoff run --release` on both levels, the
-  integration figures and the tag `v1.3`.
+  theirs) and on one slew 4.6 ps over the limit; both stand in
+  `signoff/pending`. The fix changes the layout: buffer the ports whose net
+  reaches anything but a register and repair the one slew, then one
+  `make signoff` from an empty build folder, `signoff run --release` on both
+  levels, the integration figures and the tag `v1.3`.
+- The tile's slow and typical views take its clock pin at 0 ps, so their
+  clock-to-output arcs are short by what the trunk's slew adds to the
+  tile's own tree; the top's sign-off reads the tiles'
+  outputs through them. Flat timing, which times the trunk's slew, covers
+  those paths (out of the tiles +96.1 ps at SS on the views run). Taking the
+  views at a stated clock slew rebuilds the top.
 - Cell area (1,384.8 um2 against 1,300) and power (114.2 mW against
   111.7 mW) stay missed after three attempts
   (`runs/catbird_vpc_release13_attempts.rst`): the one-piece run at
@@ -158,6 +173,7 @@ Verilator, Icarus Verilog, KLayout and Python 3. Sign-off is the installed
 | `make top-final` | the top from RTL to routed database and GDS (variant `base`), after the tile and its views; `TOP_EARLY_VIEWS=1` places the top against an abstract of the tile after its tree instead |
 | `make top-eco-final`, `make top-eco2-final`, `make top-eco3-final` | the repair rounds on the routed top, each with its final database, parasitics and GDS (sign-off reads eco3) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL`: GDS, abstract LEF, netlist, SPEF, per-mode constraints, Liberty (top at SS and FF, tile at SS, TT and FF), scan chains and a source record |
+| `make top-port-slews` | the slews that the constraints' BUFx4 gives at the top's inputs on the last round, at SS and FF, for the run records |
 | `make top-pictures` | the pictures of the top after the tree and of the last round, in the reports folders |
 | `make checks` | the project's own scripts on the routed levels: scan shift, design targets, flat timing, clock spread, hand-off abstracts |
 | `make integration-figures` | the figure tables of `doc/integration.rst`, after `make signoff` |

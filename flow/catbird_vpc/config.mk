@@ -101,10 +101,13 @@ export TNS_END_PERCENT = 100
 # half the row from one inverter (runs/catbird_vpc_route.rst).
 export SKIP_BUFFER_REMOVAL = 1
 # Every port has its own register, a median 37 um (inputs) and 32 um
-# (outputs) from its pin on release 1.3's first one-piece run, so the 866
-# port buffers added only cells and 0.56 mW. Longer port nets are repaired
-# like any other.
+# (outputs) from its pin on release 1.3's first one-piece run, so the flow's
+# 866 port buffers added only cells and 0.56 mW. Its buffer_ports stays off;
+# port_buffers.tcl buffers only the ports whose net reaches anything but a
+# single buffer or inverter, ahead of global placement. Longer port nets are
+# repaired like any other.
 export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/port_buffers.tcl
 # The routed nets of the bands came out up to 26% slower in slew than
 # placement estimated them (404 ps against the 320 ps limit on the set
 # broadcast and the feeder's long nets, runs/catbird_vpc_regions.rst), so

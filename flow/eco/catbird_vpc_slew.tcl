@@ -61,6 +61,76 @@ foreach tile [get_cells -filter "ref_name == vpc_tile"] {
 }
 utl::info FLW 1040 "slew: $over tile inputs over [expr {$limit * (1 - $margin)}] ps, $swaps drivers swapped"
 
+# The same swap serves every other cell input over the kit's limit less the
+# margin: on release 1.3's views run u_output/place8745/A came out at
+# 324.6 ps at SS against 320 ps, behind an 86 um wire that a repair round's
+# BUFx2 drove, and no round repaired slew on ordinary cells after routing.
+# The limit is the lowest default_max_transition of the slow corner's
+# standard-cell libraries (320 ps; the SIMPLE libraries state 4,000 ps, and
+# sign-off held the BUFx3 above to 320), which errs on the safe side for any
+# cell whose own limit is higher. The tiles' and memories' pins have their
+# own limits and are left out. Clock pins lie far under it.
+proc kit_slew_limit {} {
+  set limits {}
+  foreach path $::env(SLOW_LIB_FILES) {
+    if {![string match *asap7sc7p5t_* [file tail $path]]} {
+      continue
+    }
+    if {[string match *.gz $path]} {
+      set file [open $path rb]
+      set text [zlib gunzip [read $file]]
+    } else {
+      set file [open $path]
+      set text [read $file]
+    }
+    close $file
+    if {![regexp {default_max_transition\s*:\s*([0-9.]+)} $text -> value]} {
+      utl::error FLW 1086 "slew: no default_max_transition in $path"
+    }
+    lappend limits $value
+  }
+  if {[llength $limits] == 0} {
+    utl::error FLW 1087 "slew: no standard-cell library in SLOW_LIB_FILES"
+  }
+  return [lindex [lsort -real $limits] 0]
+}
+set kit_limit [kit_slew_limit]
+set cell_over 0
+set cell_swaps 0
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+  set cell [get_cells -of_objects $pin]
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name]]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew <= $kit_limit * (1 - $margin)} {
+    continue
+  }
+  incr cell_over
+  set name [get_full_name $pin]
+  while {$slew > $kit_limit * (1 - $margin)} {
+    set driver [driver_of $pin]
+    if {$driver eq "" || [[[ord::get_db_block] findInst [get_full_name $driver]] isDoNotTouch]
+        || ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [get_property $driver ref_name] -> stem variant]} {
+      break
+    }
+    set next [lindex $variants [expr {[lsearch -exact $variants $variant] + 1}]]
+    if {$next eq ""} {
+      break
+    }
+    replace_cell $driver ${stem}$next
+    set before $slew
+    set slew [get_property $pin slew_max]
+    incr cell_swaps
+    utl::info FLW 1088 [format "slew: %s driver %s to %s%s, %.1f to %.1f ps at SS" \
+      $name [get_full_name $driver] $stem $next $before $slew]
+  }
+  if {$slew > $kit_limit} {
+    utl::warn FLW 1089 [format "slew: %s still %.1f ps, over %.0f ps" $name $slew $kit_limit]
+  }
+}
+utl::info FLW 1090 "slew: $cell_over cell inputs over [expr {$kit_limit * (1 - $margin)}] ps, $cell_swaps drivers swapped"
+
 proc slack_kept {} {
   foreach {corner side} {slow max fast min} {
     if {[sta::worst_slack_scene [sta::find_scene $corner] $side] < 0} {

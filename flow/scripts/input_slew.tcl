@@ -2,10 +2,17 @@
 # setup, hold and insertion arcs are scalar: they hold only for the slew at
 # which the block was closed. Without a limit the level above neither
 # repairs nor reports a slower input (on the first trunk run 322 of 2,104
-# tile inputs were over 320 ps at SS, the worst 753 ps). Each input pin
-# that matches a pattern of pins and none of except gets the limit: the
-# tile's data pins the slew at which the tile is timed, its clock pin and the
-# top's inputs the kit's own default_max_transition (320 ps at every corner).
+# tile inputs were over 320 ps at SS, the worst 753 ps).
+# limit_input_slew gives each input pin that matches a pattern of pins and
+# none of except the limit that its caller names:
+# - the tile's views (flow/vpc_tile/views.tcl): the data pins the slew at
+#   which the tile is timed (tile_input_slew in its constraints), the clock
+#   pin the kit's default_max_transition of 320 ps;
+# - the top's views (flow/handoff/liberty.tcl): each input the upper slew of
+#   its class at the view's corner (clock, data, or reset and test pins), the
+#   slew at which the view's setup arcs were taken.
+# view_input_limit reads back the tile's data-pin limit from its slow view,
+# for the top's repair after the tree and its last repair round.
 proc matches {name patterns} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {

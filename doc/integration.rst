@@ -230,8 +230,8 @@ APB
 The APB port is an APB slave on ``pclk`` with a 12-bit byte address, 32-bit
 data and byte strobes. Its registers and their behaviour are given in the
 interface description. The port takes a transfer in its setup phase and holds
-``pready`` low until the clk domain has acknowledged it, so ``penable`` is
-never read. The interface description, APB timing, gives the length of a
+``pready`` low until the clk domain has acknowledged it or the APB half sees
+the clk domain in reset, so ``penable`` is never read. The interface description, APB timing, gives the length of a
 transfer. The APB ports'
 budgets count from the mean arrival of ``pclk``, and stand with their Liberty
 figures in the tables of input and output budgets above. The APB pins lie on

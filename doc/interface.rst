@@ -135,9 +135,12 @@ A transfer completes with ``pslverr`` and has no effect when:
 
 - ``paddr[1:0]`` is not 0;
 - the address is not in the map (0x00C to 0x3FC, 0x800 to 0xFFC);
-- the APB half sees the clk domain in reset.
+- the APB half sees the clk domain in reset at the edge at which it would
+  take the transfer.
 
-``prdata`` is 0 on an error and on every write.
+A transfer that the APB half took before a reset of the clk domain met it
+also completes with ``pslverr``, as Ordering and races gives, and may have
+had its effect. ``prdata`` is 0 on an error and on every write.
 
 APB timing
 ~~~~~~~~~~
@@ -146,9 +149,24 @@ The APB half takes a transfer in its setup phase, holds it and raises the
 request. ``pready`` is driven low until the acknowledge has been
 synchronized, and is then high for one cycle with ``prdata`` and ``pslverr``.
 The APB half takes the next transfer only after the acknowledge has returned
-low. A transfer takes 5 pclk cycles, setup phase included, or 6 when its
-setup phase directly follows the completing cycle of the last. One refused
-while the APB half sees the clk domain in reset takes 2.
+low. At the clocks of func mode, counted in pclk cycles, setup phase and
+completing cycle included:
+
+- a transfer takes 5 cycles, or 6 when its setup phase directly follows the
+  completing cycle of a transfer that the clk half's acknowledge completed
+  (normally, or with pslverr for its address), since that acknowledge is
+  then still high at its setup edge and the APB half takes it one edge
+  later;
+- one refused because the APB half sees the clk domain in reset takes 2,
+  or 3 when it was waiting for the last acknowledge at its setup edge;
+- one that the APB half took and a reset of the clk domain then met takes
+  4 to 6, or 5 to 7 when it was taken one edge after its setup edge.
+
+A transfer that a reset of the clk domain meets, refused or taken, thus
+takes 2 to 7 cycles. The counts follow the APB half's own edges and hold for
+any delay of ``rst_n`` within the 900 ps that the constraints allow from the
+pin to the synchronizer; the delay decides only which of the cases a
+transfer falls into.
 
 Ordering and races
 ------------------
@@ -173,17 +191,19 @@ swap during traffic                 one block is the first with the new set,
                                     the same block in every tile; blocks
                                     presented after the transfer completes
                                     use it
-rst_n during a transfer             the transfer completes with pslverr, or
-                                    normally if the clk half acknowledged it
-                                    before the APB half saw the reset; any
-                                    effect on clk registers is cleared by the
-                                    reset except an SRAM write, which stays
-                                    whole or absent
+rst_n during a transfer             the transfer completes normally if its
+                                    acknowledge reached the APB half before
+                                    the clk domain's reset did, and with
+                                    pslverr otherwise, even where the clk half
+                                    had carried it out; any effect on clk
+                                    registers is cleared by the reset except
+                                    an SRAM write, which stays whole or
+                                    absent whatever the response
 presetn during a transfer           the transfer ends. A transfer whose
                                     setup edge follows presetn's fall by at
                                     least 900 ps is never carried out; one
-                                    that the APB half took before presetn
-                                    fell may be carried out
+                                    whose setup edge comes earlier may be
+                                    carried out
 in_valid in the first cycle after   ignored for 4 edges, as under Resets in
 rst_n rises                         the specification
 APB access in the first cycle after completes with pslverr

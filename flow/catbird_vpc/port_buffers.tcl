@@ -7,8 +7,10 @@
 # register, a tile, or more than one cell) gets a buffer here, at its pin:
 # an input's buffer drives every pin that the port drove, and an output's
 # buffer is driven by whatever drove the port. The clock ports are left to
-# the tree. The buffers are dont_touch, so that no repair removes or merges
-# them; the nets on either side stay open to repair.
+# the tree. The net between pin and buffer is dont_touch, so that no repair
+# removes the buffer or buffers that net; the buffer itself may be resized
+# and the net on its far side repaired (a dont_touch buffer stops the
+# placer's repair, which must put repeaters before its pin: RSZ-3006).
 set block [ord::get_db_block]
 set cell BUFx2_ASAP7_75t_L
 set master [[ord::get_db] findMaster $cell]
@@ -78,11 +80,8 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $inst setPlacementStatus PLACED
+  $net setDoNotTouch 1
   lappend buffered $inst
 }
-# global_connect skips dont_touch cells, so the supplies are joined first
 global_connect
-foreach inst $buffered {
-  $inst setDoNotTouch 1
-}
 utl::info FLW 1085 "port buffers: [llength $buffered] ports buffered with $cell"

@@ -93,7 +93,7 @@ export SCAN_NOT_LAST = *sync/capture*
 # about 5% of the tracks, so the placer's routability passes only cost time.
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/port_buffers.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/supplies.tcl
 # Setup repair works on every failing endpoint, not the worst 5%.
 export TNS_END_PERCENT = 100
@@ -104,10 +104,9 @@ export SKIP_BUFFER_REMOVAL = 1
 # (outputs) from its pin on release 1.3's first one-piece run, so the flow's
 # 866 port buffers added only cells and 0.56 mW. Its buffer_ports stays off;
 # port_buffers.tcl buffers only the ports whose net reaches anything but a
-# single buffer or inverter, ahead of global placement. Longer port nets are
-# repaired like any other.
+# single buffer or inverter, after global placement, and joins the supplies
+# as supplies.tcl does. Longer port nets are repaired like any other.
 export DONT_BUFFER_PORTS = 1
-export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/port_buffers.tcl
 # The routed nets of the bands came out up to 26% slower in slew than
 # placement estimated them (404 ps against the 320 ps limit on the set
 # broadcast and the feeder's long nets, runs/catbird_vpc_regions.rst), so

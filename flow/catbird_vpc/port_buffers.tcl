@@ -1,4 +1,4 @@
-# Port buffers, ahead of global placement.
+# Port buffers, after global placement.
 # Every port that switches needs a buffer or pad of its own between its pin
 # and the logic. The flow's buffer_ports is off (DONT_BUFFER_PORTS in
 # config.mk), since on release 1.3's first one-piece run its 866 buffers
@@ -7,11 +7,15 @@
 # register, a tile, or more than one cell) gets a buffer here, at its pin:
 # an input's buffer drives every pin that the port drove, and an output's
 # buffer is driven by whatever drove the port. The clock ports are left to
-# the tree. The net between pin and buffer is dont_touch, so that no repair
+# the tree. Each buffer goes to the core's point nearest its pin after
+# global placement, for detailed placement to legalize: placed before it,
+# the placer drew the tiles' scan buffers up to 497 um from their pins. The
+# net between pin and buffer is dont_touch, so that no repair
 # removes the buffer or buffers that net; the buffer itself may be resized
 # and the net on its far side repaired (a dont_touch buffer stops the
 # placer's repair, which must put repeaters before its pin: RSZ-3006).
 set block [ord::get_db_block]
+set core [$block getCoreArea]
 set cell BUFx2_ASAP7_75t_L
 set master [[ord::get_db] findMaster $cell]
 if {$master eq "NULL"} {
@@ -78,10 +82,12 @@ foreach bterm [$block getBTerms] {
     [$inst findITerm Y] connect $net
   }
   set box [$bterm getBBox]
-  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   $net setDoNotTouch 1
   lappend buffered $inst
 }
-global_connect
+source $::env(TOP_FLOW_DIR)/supplies.tcl
 utl::info FLW 1085 "port buffers: [llength $buffered] ports buffered with $cell"

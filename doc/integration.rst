@@ -48,12 +48,12 @@ The tile's Liberty views now give each data pin a max_transition of 180 ps
 A chip that times the block flat with the tile's views must do the same on
 any net of its own that it adds into a tile.
 
-The block's ports no longer have buffers. Each input pin goes straight to its
-register, a median of 37 um away, and each output is driven by its register
-through a median of 32 um. An input now loads the chip's driver with that
-wire and one flop pin, and an output's delay rises faster with its load than
-a buffer's did. The block's Liberty views give both, and its output budgets
-hold at the 5 fF load that its constraints set on every output.
+The block's ports are no longer all buffered. Each port meets only buffers
+or inverters at its pin, as the specification's Floorplan gives, where
+release 1.2 gave every port a buffer of its own; an output's delay rises
+with its load as its driving cell's does. The block's Liberty views give both the input
+loads and the output delays, and its output budgets hold at the 5 fF load
+that its constraints set on every output.
 
 The setup and hold arcs of the Liberty views, the block's and the tile's,
 now include the 5% derate that sign-off applies inside the block, as Views

@@ -453,11 +453,13 @@ fan out across the die. Each lies above the slew that the constraints' BUFx4
 gives at every input of its class at that corner, so the views also cover
 the drive at which the top is signed off.
 
-The top's ports have no buffers of their own. Each port has its own register
-within a median of 37 um (inputs) and 32 um (outputs) of its pin, so an
-input pin loads the chip's driver with that wire and one register pin, and
-an output is driven by its register. Longer port nets are repaired like any
-other net.
+Each of the top's ports meets only buffers or inverters at its pin. After
+global placement, every port whose net reaches anything else (a gate, a
+register, a tile, or more than one cell) gets a buffer at the core's point
+nearest its pin, and the net between pin and buffer is kept from repair;
+the other ports' nets reach a single buffer or inverter already, placed by
+synthesis or by the placer's repair. Longer nets behind a port's first
+cell are repaired like any other net.
 
 The top is derived from the tile's outline.
 

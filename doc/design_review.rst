@@ -30,7 +30,8 @@ specification and RTL, and a differential simulation of three enables of
 F0's gates; its findings are F1 to F6. F7 was found by flat timing on
 release 1.3's first one-piece run. F8 and F9 were found by reading the top's
 hand-off script against the specification and the handshake's RTL against
-the written crossing reasons.
+the written crossing reasons. F10 and F11 were found by the top's sign-off
+of release 1.3's release run.
 
 ======= ======================================== ======== ============================================ ============================================= ===============
 Finding Failing case                             Severity Fix                                          Covered by                                    Status
@@ -231,4 +232,14 @@ F9      The crossing reasons said that the held  minor    The reasons and the co
         before their level rises, where the RTL           data is read two receiving periods after its
         loads each at the edge that raises its            level, and its delay is bounded to 900 ps.
         level
+F10     With the flow's port buffers off, five   medium   A hook after global placement buffers every  sign-off electrical (port_buffers) on round   fixed; 0 ports meet logic; 444 port buffers, within 3.2 um of their pins (release 1.3 sign-off run)
+        of the top's ports (presetn, psel,                port whose net reaches anything but a single eco3; the hook's log (FLW-1085)
+        scan_out[0], [16] and [17]) met a gate,           buffer or inverter, at the core's point
+        a register or a tile with no buffer               nearest its pin, and keeps the net to the
+        between                                           pin from repair.
+F11     No repair round after routing repaired   minor    Round eco3 swaps the driver of any           sign-off electrical (slew) on round eco3;     fixed; 0 pins over, worst 155.4 ps at SS at a tile input (release 1.3 sign-off run)
+        slew on ordinary cells, so an input               standard-cell input over the kit's limit     round eco3's log (FLW-1090)
+        behind a long wire that a repair round            less 5% at SS for a faster Vt variant, which
+        had buffered came out at 324.6 ps at SS           keeps every wire.
+        against 320 ps
 ======= ======================================== ======== ============================================ ============================================= ===============

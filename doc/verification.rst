@@ -213,8 +213,9 @@ These figures are from the checks of the one-piece sign-off run at tag
 ``v1.2`` (commit ``4762e65``) on repair round eco3
 (``runs/catbird_vpc_clean_run.rst``), which repeated the pieced run at commit
 ``ab69ff9`` exactly. On release 1.3's views run (``5b6f4df``, round eco3,
-``runs/catbird_vpc_release13_views.rst``) every script passed again, and
-that record gives its figures.
+``runs/catbird_vpc_release13_views.rst``) and on its sign-off run
+(``3dd920b``, round eco3, ``runs/catbird_vpc_release13_ports.rst``) every
+script passed again, and those records give their figures.
 On release 1.1's database flat setup failed by 24.5 ps at SS, from the
 history register H into tile 0, and the spread over every port register was
 judged against 30 ps. H's clock and the slow data path into tile 0 were

@@ -59,3 +59,6 @@ catbird_vpc_r13_release,signoff,42.2,0.0,14.5,0,0,1384.8,9523,release 1.3 run at
 catbird_vpc_r13_release_flat,checks,19.8,0.0,11.8,,,,,release 1.3 run flat timing by hand (func): setup +19.8 ps SS and +72.6 ps into tiles; hold +11.8 ps FF and +18.4 ps into tiles; other checks not run
 catbird_vpc_r13_views,signoff,42.2,0.0,14.5,0,0,1384.8,9523,release 1.3 views run (flow at bf03c5b then make signoff at 5b6f4df in one clone from an empty build folder) round eco3: SIGNOFF OPEN with electrical pending (5 ports meet logic without buffer; one slew 324.6 ps SS); 28 passed; top views at stated input slews; tile SIGNOFF PASS and --release PASS
 catbird_vpc_r13_views_checks,checks,19.8,0.0,11.8,,,,,release 1.3 views run project checks: flat setup +19.8 ps SS and +72.6 ps into tiles; hold +11.8 ps FF and +18.4 ps into tiles; check-clock 25.7 ps SS and 17.1 ps FF; scan shift targets check-lef and reset simulation pass
+catbird_vpc_r13_ports_base,route,6.6,0.0,7.1,,0,1362.1,9262,release 1.3 sign-off run base variant at 3ccc0cb (flow's final report): 444 port buffers placed after global placement; tree stage setup +5.9 ps SS and 1089 hold buffers
+catbird_vpc_r13_ports,signoff,88.8,0.0,15.0,0,0,1397.3,9729,release 1.3 sign-off run (flow at 3ccc0cb then make signoff at 3dd920b; tile stages kept by their stamps) round eco3: SIGNOFF PASS 29 passed; --release PASS 30; clock slew 29.4 ps TT; power 114.3 mW; tile SIGNOFF PASS and --release PASS 28
+catbird_vpc_r13_ports_checks,checks,19.8,0.0,11.8,,,,,release 1.3 sign-off run project checks: flat setup +19.8 ps SS and +125.3 ps into tiles; hold +11.8 ps FF and +18.7 ps into tiles; check-clock 24.7 ps SS and 16.4 ps FF; scan shift targets check-lef and reset simulation pass

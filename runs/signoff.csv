@@ -4,19 +4,19 @@ catbird_vpc,bench_latency_cycles,10
 catbird_vpc,bench_throughput_pct,100
 catbird_vpc,bench_traffic_end_ns,2436
 catbird_vpc,bench_traffic_start_ns,628
-catbird_vpc,cell_area_um2,1384.78
+catbird_vpc,cell_area_um2,1397.26
 catbird_vpc,core_area_um2,117398
 catbird_vpc,die_area_um2,119387
 catbird_vpc,excepted_endpoints,1244
 catbird_vpc,exceptions,13
-catbird_vpc,hold_slack_ns,0.014514
+catbird_vpc,hold_slack_ns,0.014962
 catbird_vpc,max_delays_ns,0.9
 catbird_vpc,period_ns,0.9035
-catbird_vpc,power_mw,114.2
-catbird_vpc,setup_slack_ns,0.042152
+catbird_vpc,power_mw,114.28
+catbird_vpc,setup_slack_ns,0.088805
 catbird_vpc,synth_cells,5896
 catbird_vpc,timed_endpoints,12093
-catbird_vpc,wire_length_um,336385
+catbird_vpc,wire_length_um,336271
 vpc_tile,bench_cycles,2000
 vpc_tile,bench_latency_cycles,10
 vpc_tile,bench_throughput_pct,100

@@ -162,8 +162,8 @@ reset simulation               passes
 ============================== ==============================================
 
 The worst flat setup path lies inside tile 7 and is the tile's own (the
-tile's sign-off gives +18.1 ps at SS); the top's paths into and out of the
-tiles gained about 50 ps against the views run, whose figures were +72.6
-and +96.1 ps at SS.
+tile's sign-off gives +18.1 ps at SS). Against the views run, the top's
+paths into the tiles went from +72.6 to +125.3 ps at SS and those out of
+them from +96.1 to +116.8 ps.
 
 Picture: ``catbird_vpc_release13_ports_final.png`` (round eco3, boxes).

@@ -158,7 +158,10 @@ completing cycle included:
   then still high at its setup edge and the APB half takes it one edge
   later;
 - one refused because the APB half sees the clk domain in reset takes 2,
-  or 3 when it was waiting for the last acknowledge at its setup edge;
+  or 2 to 3 when its setup phase directly follows the completing cycle of a
+  transfer that the acknowledge completed: 2 when the APB half already sees
+  the reset at its setup edge, 3 when it sees it only at the edge after,
+  since a refusal does not wait for the acknowledge to return low;
 - one that the APB half took and a reset of the clk domain then met takes
   4 to 6, or 5 to 7 when it was taken one edge after its setup edge.
 

@@ -153,12 +153,18 @@ registers, ``pclk`` to the APB half of the register block.
    :end-before: .. end clocks
 
 The insertion delays are the Liberty views' ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs as the model writer gives them, over every sink,
-the tiles' registers and the SRAMs' clock pins among them; the first is taken
-at the clock pin's lower slew and the second at its upper one. On ``clk`` the
-min arc comes out above the max arc at both corners, so the row is not a
-range. The port budgets count from the mean arrival at the top's own registers,
-not from the pin. In the constraints each budget names the clock pin of the
+``max_clock_tree_path`` arcs as the model writer gives them: the first taken
+at the clock pin's lower slew and the second at its upper one, both without
+the 5% derate. The writer chooses the sink of least and of most latency,
+counting at a tile's clock pin the tile view's own insertion, and writes
+only the delay from the block's clock pin to that sink. On ``clk`` the sink
+of most latency is a tile's clock pin, so the max arc leaves out the tile's
+own insertion and comes out below the min arc; the latency at that sink,
+rising edge, is 450.5 ps at SS and 274.1 ps at FF (``make
+top-clock-insertion`` on release 1.3's sign-off run). On ``pclk``, whose
+sinks are all the top's registers, the two arcs are the least and the most
+latency. The port budgets count from the mean arrival at the top's own
+registers, not from the pin. In the constraints each budget names the clock pin of the
 register nearest that mean at both corners (``-reference_pin``). The chip
 meets a budget when its register at the far end of the path sees the clock at
 the block's mean arrival and its own wire and logic fit the input or output

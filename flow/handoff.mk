@@ -102,6 +102,16 @@ top-port-slews:
 	$(HANDOFF_TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/port_slews.tcl CORNERS=fast \
 	  PORT_SLEWS_RESULTS=$(TOP_FINAL_RESULTS) RUN_LOG_NAME_STEM=7_port_slews_fast
 
+# clock insertion that the top's views write, and the full latency at the
+# sink they choose, one session a corner (scripts/clock_insertion.tcl), for
+# the run records and the integration notes
+.PHONY: top-clock-insertion
+top-clock-insertion:
+	$(HANDOFF_TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_insertion.tcl CORNERS=slow \
+	  CLOCK_INSERTION_RESULTS=$(TOP_FINAL_RESULTS) RUN_LOG_NAME_STEM=7_clock_insertion_slow
+	$(HANDOFF_TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_insertion.tcl CORNERS=fast \
+	  CLOCK_INSERTION_RESULTS=$(TOP_FINAL_RESULTS) RUN_LOG_NAME_STEM=7_clock_insertion_fast
+
 # integration figures
 # The tables of the integration notes, from the hand-off views and the last
 # sign-off run of each level. Run it after make signoff.

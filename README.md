@@ -111,6 +111,12 @@ rest on the SRAM's typical-only view are estimates.
   outputs through them. Flat timing, which times the trunk's slew, covers
   those paths (out of the tiles +116.8 ps at SS on release 1.3's sign-off
   run). Taking the views at a stated clock slew rebuilds the top.
+- The top views' `max_clock_tree_path` on `clk` is the delay to a tile's
+  clock pin without the tile's own insertion: 217.8 ps at SS, where the
+  latency at that sink is 450.5 ps (274.1 ps at FF against 133.1). The model
+  writer chooses the sink by its full latency and writes only the part up to
+  the pin (`make top-clock-insertion` on release 1.3's sign-off run;
+  integration notes, Clocks). The views are not corrected.
 - Cell area (1,397.3 um2 against 1,300) and power (114.3 mW against
   111.7 mW) stay missed after three attempts
   (`runs/catbird_vpc_release13_attempts.rst`): the one-piece run at
@@ -163,6 +169,7 @@ Verilator, Icarus Verilog, KLayout and Python 3. Sign-off is the installed
 | `make top-eco-final`, `make top-eco2-final`, `make top-eco3-final` | the repair rounds on the routed top, each with its final database, parasitics and GDS (sign-off reads eco3) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL`: GDS, abstract LEF, netlist, SPEF, per-mode constraints, Liberty (top at SS and FF, tile at SS, TT and FF), scan chains and a source record |
 | `make top-port-slews` | the slews that the constraints' BUFx4 gives at the top's inputs on the last round, at SS and FF, for the run records |
+| `make top-clock-insertion` | the clock insertion that the top's views write and the full latency at the sink that each arc chooses, at SS and FF, for the run records and the integration notes |
 | `make top-pictures` | the pictures of the top after the tree and of the last round, in the reports folders |
 | `make checks` | the project's own scripts on the routed levels: scan shift, design targets, flat timing, clock spread, hand-off abstracts |
 | `make integration-figures` | the figure tables of `doc/integration.rst`, after `make signoff` |

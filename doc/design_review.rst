@@ -152,7 +152,7 @@ C5      A lift can climb onto a trunk net,       minor    No lift onto a net wit
 C6      The west branch's own buffer loads the   minor    Accepted and stated.                         check-clock on a routed top                   open
         net above taps 0 and 1 with one more
         BUFx12 input, about 1 ps
-C7      Hold buffers at the tree stage rose from medium   Cause found on release 1.2's placement: the  tree-stage replays on release 1.2's placement fixed at the tree stage; release 1.3 frees the hold delay cells there: 1,118 hold cells on the pieced top (runs/catbird_vpc_release13_run.rst), sign-off of the one-piece run pending
+C7      Hold buffers at the tree stage rose from medium   Cause found on release 1.2's placement: the  tree-stage replays on release 1.2's placement fixed at the tree stage; release 1.3 frees the hold delay cells there: 1,089 hold cells at the tree stage, signed off by the one-piece run at v1.3 (runs/catbird_vpc_release13_clean_run.rst)
         889 to 2,049 (attempt two) and 2,577              sample inputs' hold check (1,029 buffers)    (hold buffers record)
         (attempt three) with as many failing              and scan hops short of the 15 ps margin
         endpoints, the worst -111 ps at an F0             (474). Proposed: free the kit's hold delay
@@ -186,7 +186,7 @@ C12     The specification still said the trunk   minor    Specification correcte
 C13     H now launches about 60 ps earlier into  medium   Flat hold at FF is the guard.                flat timing hold at SS and FF on the last     passes; flat hold +10.0 ps at FF, into the tiles +10.0 ps
         tiles 0 to 2, and the top's hold repair                                                        round
         sees only the tile's scalar hold arcs
-C14     The balance judges H by its registers'   minor    Flat timing reports H's registers as a group flat timing arrival report; tree-stage log    fixed; release 1.3 caps a leaf buffer at 32 registers: clock slew 32.5 ps at TT on the pieced top, sign-off of the one-piece run pending
+C14     The balance judges H by its registers'   minor    Flat timing reports H's registers as a group flat timing arrival report; tree-stage log    fixed; release 1.3 caps a leaf buffer at 32 registers: clock slew 29.4 ps at TT, signed off by the one-piece run at v1.3 (runs/catbird_vpc_release13_clean_run.rst)
         mean, and the leaf mend acts only above           with their range; the mend's log names H's   (FLW-0975)
         50 ps of slew, so H's own spread and its          net.
         leaf buffers are not checked

@@ -215,7 +215,10 @@ These figures are from the checks of the one-piece sign-off run at tag
 ``ab69ff9`` exactly. On release 1.3's views run (``5b6f4df``, round eco3,
 ``runs/catbird_vpc_release13_views.rst``) and on its sign-off run
 (``3dd920b``, round eco3, ``runs/catbird_vpc_release13_ports.rst``) every
-script passed again, and those records give their figures.
+script passed again, and those records give their figures; the one-piece
+run from an empty build folder at tag ``v1.3``
+(``runs/catbird_vpc_release13_clean_run.rst``) gave the same figures as the
+sign-off run.
 On release 1.1's database flat setup failed by 24.5 ps at SS, from the
 history register H into tile 0, and the spread over every port register was
 judged against 30 ps. H's clock and the slow data path into tile 0 were

@@ -62,3 +62,6 @@ catbird_vpc_r13_views_checks,checks,19.8,0.0,11.8,,,,,release 1.3 views run proj
 catbird_vpc_r13_ports_base,route,6.6,0.0,7.1,,0,1362.1,9262,release 1.3 sign-off run base variant at 3ccc0cb (flow's final report): 444 port buffers placed after global placement; tree stage setup +5.9 ps SS and 1089 hold buffers
 catbird_vpc_r13_ports,signoff,88.8,0.0,15.0,0,0,1397.3,9729,release 1.3 sign-off run (flow at 3ccc0cb then make signoff at 3dd920b; tile stages kept by their stamps) round eco3: SIGNOFF PASS 29 passed; --release PASS 30; clock slew 29.4 ps TT; power 114.3 mW; tile SIGNOFF PASS and --release PASS 28
 catbird_vpc_r13_ports_checks,checks,19.8,0.0,11.8,,,,,release 1.3 sign-off run project checks: flat setup +19.8 ps SS and +125.3 ps into tiles; hold +11.8 ps FF and +18.7 ps into tiles; check-clock 24.7 ps SS and 16.4 ps FF; scan shift targets check-lef and reset simulation pass
+catbird_vpc_r13_clean3,signoff,,,,,,,,third one-piece run at 3dd920b (v1.3) from 20:50 UTC: stopped during the top's base run because its clone lay where signoff found no locked limits (tile SIGNOFF PASS with 26 checks and lock not applicable)
+vpc_tile_r13_clean4,signoff,18.1,0.0,9.6,0,0,,26392,fourth one-piece run at 3dd920b (v1.3) from an empty build folder: tile SIGNOFF PASS 27; --release PASS 28; databases and views equal to the release 1.3 sign-off run's
+catbird_vpc_r13_clean4,signoff,88.8,0.0,15.0,0,0,1397.3,9729,fourth one-piece run at 3dd920b (v1.3) from an empty build folder 22:23 to 01:55 UTC (3 h 32 min) exit 0: SIGNOFF PASS 29; --release PASS 30; every project check passes (flat setup +19.8 ps SS and +125.3 ps into tiles; hold +11.8 ps FF; check-clock 24.7/16.4 ps); databases and figures equal to the release 1.3 sign-off run's

@@ -9,18 +9,17 @@ kernel-set store of two 128 x 64 SRAMs and an APB register block.
 
 ![Routed top level of release 1.3 (round eco3 of the port-buffer run at commit 3dd920b): eight tiles in a row, SRAMs at the west end, F0 blue along the north band, O green along the south band, trunk buffers black, placement regions red](runs/catbird_vpc_release13_ports_final.png)
 
-**Status: release 1.3 is the signed-off release (tag `v1.3`).** Its
-sign-off run (`runs/catbird_vpc_release13_ports.rst`) rebuilt the top from
-its floorplan through the three repair rounds at commit `3ccc0cb`, with the
-tile's stages kept by their stamps from the views run
-(`runs/catbird_vpc_release13_views.rst`), which had built them from an
-empty build folder; `make signoff SIGNOFF_RECORD=--record` at
-`3dd920b` then ended SIGNOFF PASS for `signoff/vpc_tile.toml` and
-`signoff/catbird_vpc.toml` (signoff 1.6d), with every project check
-passing, and `signoff run --release` passes at both levels (tile 28
-checks, top 30). The tables below give release 1.3's figures. Release 1.2
-(tag `v1.2`, commit `4762e65`) was signed off by one `make signoff` from an
-empty build folder (`runs/catbird_vpc_clean_run.rst`).
+**Status: release 1.3 is the signed-off release (tag `v1.3`).** One
+`make signoff SIGNOFF_RECORD=--record` from an empty build folder, in a
+fresh clone of `3dd920b` (tag `v1.3`), rebuilt both levels and ended
+SIGNOFF PASS for `signoff/vpc_tile.toml` and `signoff/catbird_vpc.toml`
+(signoff 1.6d), with every project check passing
+(`runs/catbird_vpc_release13_clean_run.rst`); `signoff run --release`
+passes at both levels on its build folder (tile 28 checks, top 30). Its
+databases, netlists and views are those of release 1.3's first, incremental
+sign-off run (`runs/catbird_vpc_release13_ports.rst`), whose figures the
+tables below give. Release 1.2 (tag `v1.2`, commit `4762e65`) was signed
+off the same way (`runs/catbird_vpc_clean_run.rst`).
 
 Release 1.3 against 1.2: F0 loads on every edge, so `in_valid` reaches only
 `feed_valid`; the tile is timed and its views are written at one input slew
@@ -49,8 +48,10 @@ Figures come from release 1.3's sign-off run, `make signoff` at commit
 `3dd920b` (`runs/catbird_vpc_release13_ports.rst`): the sign-off of both
 levels (`runs/vpc_tile_release13_ports_signoff_excerpt.txt`,
 `runs/catbird_vpc_release13_ports_signoff_excerpt.txt`, `runs/signoff.csv`)
-and the project's checks that `make signoff` runs after them. Figures that
-rest on the SRAM's typical-only view are estimates.
+and the project's checks that `make signoff` runs after them. The one-piece
+run from an empty build folder at the same commit
+(`runs/catbird_vpc_release13_clean_run.rst`) gave the same figures. Figures
+that rest on the SRAM's typical-only view are estimates.
 
 | Target (SS, 0.63 V, 100 C, 5% OCV) | Specification | Measured | Run |
 |---|---|---|---|

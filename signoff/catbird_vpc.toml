@@ -23,6 +23,15 @@ lib = { slow = "build/vpc_tile/views/vpc_tile_slow.lib", typical = "build/vpc_ti
 name = "fakeram7_128x64"
 model = ["model/fakeram7_128x64.sv"]
 
+# The first blocks after a reset of the clk domain, where y[0] of tile 0 reads
+# the wrap register's reset value. The locked bench does not reach it: its
+# first block after a reset has no k = 1 coefficient.
+[[extra_bench]]
+top = "catbird_first_blocks_tb"
+files = ["tests/first_blocks_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
 # modes
 # One SDC serves both modes; it reads SIGNOFF_MODE for the periods and the
 # case analysis of scan_en and scan_mode.

@@ -40,7 +40,11 @@ R1      Gated H, W and X see no clock edge in    serious  Valid flops are never 
         reset after bubbles, so stale samples             enable is ORed with the clk reset, so a      traffic of 100s and a bubble, swap to L1=15,
         leak into the first block (y[0] = 127             synchronous reset reaches gated registers.   L2 = 1, c[1][0] = c[2][0] = 31, first block
         instead of 100)                                                                                against zero history); the four-state
-                                                                                                       reset simulation
+                                                                                                       reset simulation, which use no k = 1
+                                                                                                       coefficient, so W is covered by the extra
+                                                                                                       bench ``catbird_first_blocks_tb`` (y[0] of
+                                                                                                       the first block reads W with c[j][1] = 31,
+                                                                                                       each lag with c[0][0] = 1 and 2)
 R2      F0 accepts a block two edges before the  serious  One reset tree of equal depth to every clk   bench run ``test=resets_clk`` (in_valid high  passes
         tiles leave reset, so one out_valid is            register in the top and the tiles;           from the first cycle after rst_n rises, four
         lost while H keeps its samples                    in_valid is ignored at exactly the first     edges ignored)

@@ -8,7 +8,9 @@ implementation of the specification's formulas, and one run also compares the
 design with vectors that the Python reference model (``model/vpc_model.py``)
 writes through ``model/make_cases.py`` into ``tests/cases``. The tile is tested
 where it stands, through all eight instances in the top. ``signoff`` builds and
-runs the testbench in Verilator, once for each run below.
+runs the testbench in Verilator, once for each run below. A second bench of the
+top, ``catbird_first_blocks_tb``, checks the first blocks after a reset of the
+clk domain (below).
 
 Runs
 ----
@@ -41,22 +43,61 @@ vectors          the reference model's cases
 scan_resets      scan_mode high: the reset pins bypass the synchronizers
 ================ ==============================================================
 
+First blocks after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/first_blocks_tb.sv`` (module ``catbird_first_blocks_tb``) is an extra
+bench of the top's sign-off configuration, with the runs ``seed=1`` and
+``seed=2``. Sign-off builds it for the coverage and mutants checks, where it
+counts beside the bench, and not at a release; ``make ci`` runs it through
+those checks. It is written from the specification (Start of stream, Product
+exchange, Resets) and the register map.
+
+Only ``y[0]``, the first lane of tile 0, reads products of the block before
+its own through the wrap register W, and after a reset of the clk domain
+those products must be zero. The bench's first block after a reset has no
+``k = 1`` coefficient (the R1 case), so W's reset value reaches no output
+there. The extra bench runs seven rounds. Each ends traffic with a block of
+100s and a gap, so that W holds 39 for every lag, and resets the clk domain
+alone. In six rounds it then swaps in a set whose only ``k = 1`` coefficient
+is ``c[j][1] = 31`` for one lag ``j``, with ``c[0][0]`` of 1 or 2, and sends a
+first block with ``x[0] = 100``: ``S[0]`` is then 39 or 78 plus
+``31 * p[j][-1]``, and the two values of ``c[0][0]`` together move ``y[0]``
+for every nonzero 8-bit ``p[j][-1]``. The coefficient is odd because ``c * p``
+is 12 bits: ``-32 * -128`` wraps to 0. The seventh round swaps nothing and
+expects ``y = x``. Every code of the 63 blocks of a run is compared with the
+specification's formulas, and ``out_valid`` must follow ``in_valid`` by 10
+cycles.
+
+Built as mutated copies and run in Verilator
+(``runs/catbird_vpc_first_blocks_bench.rst``), it failed with W reset to all
+ones (``y[0]`` 100 where 101 is due, in three rounds) and with each of bits
+0, 7, 8, 15, 16 and 23 of W set in reset, and passed on the unchanged RTL
+with both seeds. A copy in which W loads tile 7's products in reset in place
+of zeros passed: the tiles' products are flushed to zero within the 30 ns
+minimum reset, so that change reaches no output. In the top's function
+checks at commit ``55b92cd`` the fault of W reset to all ones fails coverage and
+mutants, where the bench alone passed it.
+
 Results
 -------
 
 Figures from ``signoff run --only lock,design,bench,mutants,coverage`` at both
-levels on the RTL at ``POSITIONS = 2`` (the run records give the commit).
+levels on the RTL at ``POSITIONS = 2`` (the run records give the commit). The
+catbird_vpc column is from the run at commit ``55b92cd``
+(``runs/catbird_vpc_first_blocks_bench.rst``), the first with the extra bench.
 
 ========================= ================ ================
 Figure                    catbird_vpc      vpc_tile
 ========================= ================ ================
 bench runs                10 of 10 pass    10 of 10 pass
+extra bench runs          2 of 2 pass      none
 throughput                100%
 latency                   10 cycles
-line coverage             251 of 251       100 of 100
-branch coverage           68 of 68         9 of 9
+line coverage             100%             100 of 100
+branch coverage           100%             9 of 9
 mutants, all modules      30 of 30         29 of 30
-mutants, control logic    18 of 20         17 of 18
+mutants, control logic    17 of 20         17 of 18
 ========================= ================ ================
 
 Surviving mutants

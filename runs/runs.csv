@@ -65,3 +65,5 @@ catbird_vpc_r13_ports_checks,checks,19.8,0.0,11.8,,,,,release 1.3 sign-off run p
 catbird_vpc_r13_clean3,signoff,,,,,,,,third one-piece run at 3dd920b (v1.3) from 20:50 UTC: stopped during the top's base run because its clone lay where signoff found no locked limits (tile SIGNOFF PASS with 26 checks and lock not applicable)
 vpc_tile_r13_clean4,signoff,18.1,0.0,9.6,0,0,,26392,fourth one-piece run at 3dd920b (v1.3) from an empty build folder: tile SIGNOFF PASS 27; --release PASS 28; databases and views equal to the release 1.3 sign-off run's
 catbird_vpc_r13_clean4,signoff,88.8,0.0,15.0,0,0,1397.3,9729,fourth one-piece run at 3dd920b (v1.3) from an empty build folder 22:23 to 01:55 UTC (3 h 32 min) exit 0: SIGNOFF PASS 29; --release PASS 30; every project check passes (flat setup +19.8 ps SS and +125.3 ps into tiles; hold +11.8 ps FF; check-clock 24.7/16.4 ps); databases and figures equal to the release 1.3 sign-off run's
+catbird_vpc_first_blocks_fn,checks,,,,,,,,signoff --only lock;design;bench;coverage;mutants at 55b92cd with the extra bench catbird_first_blocks_tb: all five pass; mutants 30 of 30 and 17 of 20 (survivors 99 100 104); both extra runs pass
+catbird_vpc_first_blocks_fault,checks,,,,,,,,the same on a clone of 55b92cd with W reset to all ones (rtl/vpc_output.sv line 44): bench passes; coverage and mutants fail on the extra bench's run seed=1 (y[0] 100 where 101 is due)

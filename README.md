@@ -140,8 +140,8 @@ that rest on the SRAM's typical-only view are estimates.
   modes, floorplan and power.
 - `doc/interface.rst`: ports, registers, APB behaviour and the outcome of
   requests that meet.
-- `doc/verification.rst`: the testbench, its results, surviving mutants and
-  the project's own scripts.
+- `doc/verification.rst`: the testbench and the extra bench, their results,
+  surviving mutants and the project's own scripts.
 - `doc/design_review.rst`: the review of the plan and what covers each
   finding.
 - `doc/integration.rst`: views, clocks, resets, port budgets, power, scan

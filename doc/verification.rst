@@ -63,7 +63,8 @@ alone. In six rounds it then swaps in a set whose only ``k = 1`` coefficient
 is ``c[j][1] = 31`` for one lag ``j``, with ``c[0][0]`` of 1 or 2, and sends a
 first block with ``x[0] = 100``: ``S[0]`` is then 39 or 78 plus
 ``31 * p[j][-1]``, and the two values of ``c[0][0]`` together move ``y[0]``
-for every nonzero 8-bit ``p[j][-1]``. The coefficient is odd because ``c * p``
+for every nonzero 8-bit ``p[j][-1]`` (worked out over all 255 values with the
+12-bit wrap; the values simulated are below). The coefficient is odd because ``c * p``
 is 12 bits: ``-32 * -128`` wraps to 0. The seventh round swaps nothing and
 expects ``y = x``. Every code of the 63 blocks of a run is compared with the
 specification's formulas, and ``out_valid`` must follow ``in_valid`` by 10
@@ -74,8 +75,9 @@ Built as mutated copies and run in Verilator
 ones (``y[0]`` 100 where 101 is due, in three rounds) and with each of bits
 0, 7, 8, 15, 16 and 23 of W set in reset, and passed on the unchanged RTL
 with both seeds. A copy in which W loads tile 7's products in reset in place
-of zeros passed: the tiles' products are flushed to zero within the 30 ns
-minimum reset, so that change reaches no output. In the top's function
+of zeros passed. Read from the RTL, the tiles' product registers load in
+reset from the cleared feeder and hold zero well within the 30 ns minimum
+reset, so that change reaches no output. In the top's function
 checks at commit ``55b92cd`` the fault of W reset to all ones fails coverage and
 mutants, where the bench alone passed it.
 

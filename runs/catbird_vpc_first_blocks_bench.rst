@@ -78,7 +78,7 @@ bit 8 set (p[1] = 1)                fails in round 5: y[0] 102
 bit 15 set (p[1] = -128)            fails in rounds 2 and 5: y[0] 103
 bit 16 set (p[2] = 1)               fails in round 6: y[0] 102
 bit 23 set (p[2] = -128)            fails in rounds 3 and 6: y[0] 103
-loads tile 7's products in reset    passes: the flushed products are zero
+loads tile 7's products in reset    passes: they are zero by then
 W's gate enable without the reset   fails in rounds 1 to 6: y[0] 120
 unchanged RTL, seeds 1 and 2        passes
 =================================== ==========================================
